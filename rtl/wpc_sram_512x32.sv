@@ -1,0 +1,28 @@
+module wpc_sram_512x32 (
+  input  logic        clk,
+  input  logic        write_csb,
+  input  logic [8:0]  write_addr,
+  input  logic [31:0] write_data,
+  input  logic        read_csb,
+  input  logic [8:0]  read_addr,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] port0_data_unused;
+
+  // port 0 writes only, port 1 reads only
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0  (clk),
+    .csb0  (write_csb),
+    .web0  (1'b0),
+    .wmask0(4'hf),
+    .addr0 (write_addr),
+    .din0  (write_data),
+    .dout0 (port0_data_unused),
+    .clk1  (clk),
+    .csb1  (read_csb),
+    .addr1 (read_addr),
+    .dout1 (read_data)
+  );
+
+endmodule
