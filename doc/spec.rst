@@ -105,7 +105,7 @@ Sync loss: in the data, every measured bit's sliced value is compared with ``e[i
 Phase tracking
 ~~~~~~~~~~~~~~
 
-The tracker sums the errors of the matched transitions of all four lanes in a word, ``E``. A 16-bit signed accumulator with 8 fractional bits takes ``acc = sat16(acc + E * 2^(8 - k))``, where ``k = min(LOOP_GAIN, 8)``, and the reference is ``ref = floor(acc / 256)``, -128 to 127. The accumulator is cleared when a read pass is armed and runs only while the pass collects. The tracker is fed the error and not the shift, so the reference settles where the mean error against the targets is zero rather than where the mean shift is zero; a common offset of all targets then has no effect, and the codes converge to the differences between the targets.
+The tracker sums the errors of the matched transitions of all four lanes in a word, ``E``. A 16-bit signed accumulator with 8 fractional bits takes ``acc = sat16(acc + E * 2^(8 - k))``, where ``k = min(LOOP_GAIN, 8)``, and the reference is ``ref = floor(acc / 256)``, -128 to 127. The accumulator is cleared when a read pass is armed, and it takes the error of every word that the pass collects, the last one included. The tracker is fed the error and not the shift, so the reference settles where the mean error against the targets is zero rather than where the mean shift is zero; a common offset of all targets then has no effect, and the codes converge to the differences between the targets.
 
 A shift computed in cycle ``n`` moves the reference used in cycle ``n + 3``. ``LOOP_LATENCY`` reports this figure as measured: the number of ``clk_rd`` cycles from the alignment of the first matched transition of a pass to the first cycle in which stage 8 uses an accumulator that includes it.
 
@@ -142,7 +142,7 @@ Pipeline
 Read path
 ~~~~~~~~~
 
-Stages count ``clk_rd`` edges from the input register. A stage holds a valid flag, and stages 1 to 7 advance with valid words only, so gaps in ``rd_valid`` do not break the sample window.
+Stages count ``clk_rd`` edges from the input register. Stage 0 registers every word with its valid flag. Stage 1 loads the window of word ``m`` in the cycle after word ``m+1`` reaches stage 0, so gaps in ``rd_valid`` do not break the sample window. Stages 2 to 7 carry a valid flag and advance in every cycle.
 
 =====  ===========================================================================
 stage  work
