@@ -1,5 +1,5 @@
 module gumi_wpc #(
-    parameter int SUBPHASES = 4
+    parameter int SUBPHASES = 7
 ) (
     input  logic [23:0] rd_sample,
     input  logic rd_valid,

@@ -18,11 +18,11 @@ case "$target" in
     ;;
 esac
 
-# the cases exist for 3, 4 and 8, other values get the random stream only
+# the cases exist for 3, 7 and 8, other values get the random stream only
 shift $(($# > 0 ? 1 : 0))
 values=("$@")
 if [ ${#values[@]} -eq 0 ]; then
-  values=(3 4 8)
+  values=(3 7 8)
 fi
 for subphases in "${values[@]}"; do
   if [[ ! "$subphases" =~ ^[2-8]$ ]]; then
@@ -45,7 +45,7 @@ for file in "$bench" "$design" "$generator" "$root/model/wpc_model.py" "$root/mo
     exit 1
   fi
 done
-for subphases in 3 4 8; do
+for subphases in 3 7 8; do
   for name in samples crossings; do
     if [ ! -s "$cases/locate_s$subphases/$name.hex" ]; then
       echo "FAIL locator: $cases/locate_s$subphases/$name.hex missing"
@@ -92,9 +92,9 @@ check() {
 }
 
 if [ "$target" = bad ]; then
-  values=(4)
-elif [ "$target" = all ] && [[ ! " ${values[*]} " =~ " 4 " ]]; then
-  values+=(4)
+  values=(7)
+elif [ "$target" = all ] && [[ ! " ${values[*]} " =~ " 7 " ]]; then
+  values+=(7)
 fi
 compiled=()
 for subphases in "${values[@]}"; do
@@ -145,20 +145,20 @@ if [ "$target" != bad ]; then
 fi
 
 # bad inputs
-if [ "$target" != good ] && [[ " ${compiled[*]} " =~ " 4 " ]]; then
-  samples="$cases/locate_s4/samples.hex"
+if [ "$target" != good ] && [[ " ${compiled[*]} " =~ " 7 " ]]; then
+  samples="$cases/locate_s7/samples.hex"
 
-  check bad_s8 4 "$samples" "$cases/locate_s8/crossings.hex"
+  check bad_s8 7 "$samples" "$cases/locate_s8/crossings.hex"
   result=$?
   if [ $result -eq 1 ]; then
-    echo "PASS locator: SUBPHASES 4 rejected against the SUBPHASES 8 expectations, as it must be"
+    echo "PASS locator: SUBPHASES 7 rejected against the SUBPHASES 8 expectations, as it must be"
   else
-    echo "FAIL locator: SUBPHASES 4 not rejected against the SUBPHASES 8 expectations (see $build/bad_s8.log)"
+    echo "FAIL locator: SUBPHASES 7 not rejected against the SUBPHASES 8 expectations (see $build/bad_s8.log)"
     status=1
   fi
 
   # flip the lowest position bit of the first found first crossing from word 100 on
-  corrupted="$build/corrupted_s4.hex"
+  corrupted="$build/corrupted_s7.hex"
   : > "$corrupted"
   line_number=0
   flipped=0
@@ -173,9 +173,9 @@ if [ "$target" != good ] && [[ " ${compiled[*]} " =~ " 4 " ]]; then
     done
     printf '%016x\n' "$value" >> "$corrupted"
     line_number=$((line_number + 1))
-  done < "$cases/locate_s4/crossings.hex"
+  done < "$cases/locate_s7/crossings.hex"
 
-  check bad_bit 4 "$samples" "$corrupted"
+  check bad_bit 7 "$samples" "$corrupted"
   result=$?
   if [ $flipped -eq 1 ] && [ $result -eq 1 ] && grep -q ' 1 mismatches$' "$build/bad_bit.log"; then
     echo "PASS locator: one flipped position bit rejected, as it must be"
