@@ -394,8 +394,8 @@ def readme_table(cases):
 
 def main():
     parser = argparse.ArgumentParser(description="generate the bench cases from the reference model")
-    parser.add_argument("--subphases", type=int, default=4, choices=range(2, 9))
-    parser.add_argument("--word-lag", type=int, default=0,
+    parser.add_argument("--subphases", type=int, default=7, choices=range(2, 9))
+    parser.add_argument("--word-lag", type=int, default=1,
                         help="further valid words that stage 8 waits for")
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
     arguments = parser.parse_args()

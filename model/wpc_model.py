@@ -228,7 +228,7 @@ class PassResult:
     crossings: list = dataclasses.field(default_factory=list)
 
 
-def read_pass(stream, settings, banks, word_lag=0, timeout_margin=40):
+def read_pass(stream, settings, banks, word_lag=1, timeout_margin=40):
     cycles = [cycle for cycle, word in enumerate(stream) if word is not None]
     samples = [sample for word in stream if word is not None for sample in word]
     rows = coefficients(settings.subphases)
@@ -375,7 +375,7 @@ class RunResult:
     sums: list = dataclasses.field(default_factory=list)
 
 
-def measure(streams, settings, banks, codes, word_lag=0):
+def measure(streams, settings, banks, codes, word_lag=1):
     run = RunResult(codes=list(codes))
     banks.clear()
     for stream in streams[:settings.pass_count]:
