@@ -1,0 +1,106 @@
+TOP := gumi_wpc
+BUILD := build/$(TOP)
+DESIGN_JSON ?= design.json
+SUBPHASES ?= 7
+
+OPENROAD := openroad -no_init -exit
+OPENROAD_PYTHON := openroad -python -no_init -exit
+YOSYS := yosys
+
+export BUILD_DIR := $(BUILD)
+export DESIGN_JSON
+export SUBPHASES
+export TMPDIR := /tmp
+export TERM ?= dumb
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: synth floorplan pdn scan place_global place ci-flow check-floorplan check-floorplan-bad clean-flow
+
+# flow, stage by stage; a stage reruns only when the content of its scripts, constraints or inputs changes
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FLOW_LIB := flow/config.tcl flow/lib.tcl
+FLOW_SDC := constraints/flow.sdc constraints/environment.sdc constraints/fast_ports.sdc constraints/interface.sdc
+MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+
+# stage name, its output, its inputs, its command: the stamp holds the hash of the inputs and the command
+define stage
+	@mkdir -p $(BUILD)/stamps $(BUILD)/logs
+	@hash=$$( (md5sum $(3); echo '$(4)') | md5sum | cut -d' ' -f1 ); \
+	if [ -e $(2) ] && [ "$$hash" = "$$(cat $(BUILD)/stamps/$(1) 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
+		start=$$(date +%s); \
+		rm -f $(BUILD)/stamps/$(1); \
+		$(4) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; echo "$(1): failed"; exit 1; }; \
+		echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+		echo "$$hash" > $(BUILD)/stamps/$(1); \
+	fi
+endef
+
+views:
+	$(call stage,views,$(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef,flow/views.tcl,tclsh flow/views.tcl)
+
+synth:
+	$(call stage,synth,$(BUILD)/synth.v,flow/synth.tcl flow/abc_delay.script $(DESIGN_JSON) $(RTL_FILES),\
+		SUBPHASES=$(SUBPHASES) $(YOSYS) -c flow/synth.tcl)
+	@cat $(BUILD)/reports/synth_cells.txt
+
+floorplan: views synth
+	$(call stage,floorplan,$(BUILD)/floorplan.odb,$(FLOW_LIB) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+		$(BUILD)/synth.v $(BUILD)/views/*,$(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,$(BUILD)/pdn.odb,$(FLOW_LIB) flow/pdn.tcl $(BUILD)/floorplan.odb,$(OPENROAD) flow/pdn.tcl)
+
+scan: pdn
+	$(call stage,scan,$(BUILD)/scan.odb,$(FLOW_LIB) $(FLOW_SDC) flow/scan.tcl $(BUILD)/pdn.odb,$(OPENROAD) flow/scan.tcl)
+
+place_global: scan
+	$(call stage,place_global,$(BUILD)/place_global.odb,$(FLOW_LIB) $(FLOW_SDC) flow/place_global.tcl \
+		flow/scan_stitch.tcl $(BUILD)/scan.odb,$(OPENROAD) flow/place_global.tcl)
+
+place: place_global
+	$(call stage,place,$(BUILD)/placed.odb,$(FLOW_LIB) $(FLOW_SDC) flow/place.tcl $(BUILD)/place_global.odb,\
+		$(OPENROAD) flow/place.tcl)
+	$(call stage,place_func,$(BUILD)/reports/place_func.txt,$(FLOW_LIB) $(FLOW_SDC) constraints/func.sdc \
+		flow/report_timing.tcl $(BUILD)/placed.odb,MODE=func $(OPENROAD) flow/report_timing.tcl)
+	$(call stage,place_shift,$(BUILD)/reports/place_shift.txt,$(FLOW_LIB) $(FLOW_SDC) constraints/shift.sdc \
+		flow/report_timing.tcl $(BUILD)/placed.odb,MODE=shift $(OPENROAD) flow/report_timing.tcl)
+	$(call stage,place_capture,$(BUILD)/reports/place_capture.txt,$(FLOW_LIB) $(FLOW_SDC) constraints/capture.sdc \
+		flow/report_timing.tcl $(BUILD)/placed.odb,MODE=capture $(OPENROAD) flow/report_timing.tcl)
+	@cat $(BUILD)/reports/place_timing.txt $(BUILD)/reports/place_func.txt $(BUILD)/reports/place_shift.txt \
+		$(BUILD)/reports/place_capture.txt
+
+# ci: through global placement, then the constraint, macro and supply checks and the floorplan targets
+ci-flow: place_global
+	@status=0; for mode in flow func shift capture; do \
+		CI_MODE=$$mode $(OPENROAD) flow/ci_checks.tcl > $(BUILD)/logs/ci_$$mode.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|CI )' $(BUILD)/logs/ci_$$mode.log; \
+		grep -q "^CI $$mode PASS" $(BUILD)/logs/ci_$$mode.log || status=1; \
+	done; exit $$status
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/place_global.odb
+
+CHECK_DB ?= $(BUILD)/placed.odb
+check-floorplan:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --db $(CHECK_DB) 2>&1 | grep -E '^(PASS|FAIL|FLOORPLAN)' \
+		| tee $(BUILD)/logs/check_floorplan.log
+	@grep -q '^FLOORPLAN CHECK PASS' $(BUILD)/logs/check_floorplan.log
+
+# the check must fail on a macro turned the wrong way with a pin moved to the wrong side, and on wrong settings
+check-floorplan-bad: place_global
+	@mkdir -p $(BUILD)/tests
+	$(OPENROAD) tests/flow/damage_floorplan.tcl > $(BUILD)/logs/damage_floorplan.log 2>&1
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --db $(BUILD)/tests/damaged.odb > $(BUILD)/tests/damaged.txt 2>&1; \
+		then echo "check-floorplan-bad: check passed a damaged floorplan"; exit 1; fi
+	@grep -q '^FAIL  macro orientation' $(BUILD)/tests/damaged.txt && grep -q '^FAIL  south pins' $(BUILD)/tests/damaged.txt \
+		|| { cat $(BUILD)/tests/damaged.txt; echo "check-floorplan-bad: damage not reported"; exit 1; }
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --db $(BUILD)/place_global.odb --config tests/flow/bad_config.tcl \
+		> $(BUILD)/tests/bad_config.txt 2>&1; then echo "check-floorplan-bad: check passed bad settings"; exit 1; fi
+	@grep -q '^FAIL  setting max_signal_layer' $(BUILD)/tests/bad_config.txt \
+		|| { cat $(BUILD)/tests/bad_config.txt; echo "check-floorplan-bad: bad settings not reported"; exit 1; }
+	@echo "check-floorplan-bad: damaged floorplan and bad settings both fail as expected"
+
+clean-flow:
+	rm -rf $(BUILD)

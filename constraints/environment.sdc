@@ -1,0 +1,22 @@
+# board environment
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# clock margins
+set_clock_uncertainty -setup 0.33 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAMs have only a typical view, so their delays carry twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+
+# slew limit; the SRAM inputs, whose 0.04 ns limit no cell meets, fall back to their library's 0.5 ns default
+set_max_transition 1.0 [current_design]
+
+source /opt/signoff/sdc.tcl
