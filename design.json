@@ -26,7 +26,7 @@
     {"port": "clk_rd", "period_ns": 11.11, "target_ns": 11.11},
     {"port": "clk_wr", "period_ns": 11.11, "target_ns": 11.11},
     {"port": "clk_reg", "period_ns": 50.0, "target_ns": 50.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 50.0}
+    {"port": "scan_clk", "period_ns": 50.0, "target_ns": 50.0}
   ],
   "reset": {"port": "rst_rd_n", "active": "low", "sync": false},
   "more_resets": [

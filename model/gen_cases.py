@@ -261,6 +261,34 @@ def calibrate_case(subphases, word_lag):
     return case
 
 
+def calibrate_limits_case(subphases, word_lag):
+    # targets +24 and -24 on contexts that differ in bit 3 only, and an overshoot
+    # target above every peak, whose last-bin weight is negative
+    settings = model.Settings(subphases=subphases, preamble_words=8, data_words=64, prbs_seed=0x19E7,
+                              overshoot_target=40)
+    settings.targets = [(-24 if index & 8 else 24) & 0xFF for index in range(32)]
+    rng = random.Random(4006)
+    for _ in range(40):
+        channel, _ = channel_tables(rng, settings, extremes=False)
+        case = Case("calibrate_limits", "closed loop, targets +24 and -24 by context bit 3, OVERSHOOT_TARGET 40",
+                    settings, 1, START, channel, [0] * 32)
+        case.banks = model.Banks()
+        case.run = model.calibrate(settings, channel, case.offset, case.banks, word_lag)
+        if case.run.cause == 0:
+            break
+    else:
+        raise RuntimeError("calibrate_limits: no channel calibrates")
+    codes = case.run.codes
+    seen = [index for index in range(32) if any(sums[index] != (0, 0) for sums in case.run.sums)]
+    expect(all(codes[index] >> 4 == 7 for index in seen), "calibrate_limits: an overshoot bit was cleared")
+    late = [codes[index] & 15 for index in seen if not index & 8]
+    early = [codes[index] & 15 for index in seen if index & 8]
+    expect(min(late) > max(early), "calibrate_limits: the target step does not separate the codes")
+    case.notes.append(f"{len(seen)} contexts seen, precomp {min(late)} to {max(late)} against "
+                      f"{min(early)} to {max(early)}")
+    return case
+
+
 # files
 
 def params(case):
@@ -405,7 +433,8 @@ def main():
     subphases = arguments.subphases
     lag = arguments.word_lag
     cases = [locate_case(subphases, tables, lag), gaps_case(subphases, lag), sync_lost_case(subphases, lag),
-             sync_timeout_case(subphases, lag), same_bin_case(subphases, lag), calibrate_case(subphases, lag)]
+             sync_timeout_case(subphases, lag), same_bin_case(subphases, lag), calibrate_case(subphases, lag),
+             calibrate_limits_case(subphases, lag)]
     cases += [locate_case(value, tables, lag) for value in UNIT_SUBPHASES if value != subphases]
 
     # the folder is rewritten whole, so that a case of an earlier setting cannot remain

@@ -58,6 +58,7 @@ module gumi_wpc_tb;
 
   logic clk_rd = 1'b0;
   logic clk_wr = 1'b0;
+  logic clk_wr_step = 1'b0;
   logic clk_reg = 1'b0;
   logic scan_clk = 1'b0;
   logic rst_rd_n = 1'b1;
@@ -88,7 +89,7 @@ module gumi_wpc_tb;
     .rd_sample   (rd_sample),
     .rd_valid    (rd_valid),
     .clk_rd      (clk_rd),
-    .clk_wr      (clk_wr),
+    .clk_wr      (clk_wr | clk_wr_step),
     .wr_gate     (wr_gate),
     .wr_nrz      (wr_nrz),
     .wr_precomp  (wr_precomp),
@@ -700,8 +701,12 @@ module gumi_wpc_tb;
     end
   endfunction
 
+  // while the writer is frozen in test mode the bench records its words itself
+  bit recorder_hold = 1'b0;
+
   always @(negedge clk_wr) begin
-    if (wr_gate === 1'b1) begin
+    if (recorder_hold) begin
+    end else if (wr_gate === 1'b1) begin
       if (!recording) begin
         recording = 1'b1;
         field_bit.delete();
@@ -731,11 +736,24 @@ module gumi_wpc_tb;
     end
   end
 
+  // a pause holds rd_valid low before valid word pause_at and counts the idle
+  // edges that reach the block in func mode
+  int pause_at = -1;
+  bit paused = 1'b0;
+  int pause_edges = 0;
+
   // sample bus, driven 1 ns after the clk_rd edge
   always @(posedge clk_rd) begin
     logic [24:0] entry;
+    if (paused && scan_en === 1'b0 && test_mode === 1'b0) begin
+      pause_edges++;
+    end
     #1.0;
-    if (play_queue.size() > 0) begin
+    paused = 1'b0;
+    if (pause_at >= 0 && play_count == pause_at) begin
+      paused = 1'b1;
+      rd_valid = 1'b0;
+    end else if (play_queue.size() > 0) begin
       entry = play_queue.pop_front();
       rd_valid = entry[24];
       if (entry[24]) begin
@@ -1375,6 +1393,233 @@ module gumi_wpc_tb;
     expect_read(PRBS_SEED, 32'd0, "PRBS_SEED keeps 0");
     expect_read(IDENT, IDENT_VALUE, "IDENT at the end");
     expect_access_error(1'b0, "end of regs");
+    test_scan_modes();
+  endtask
+
+  // test modes: the tester's order, with scan_clk held low outside capture
+  task automatic enter_shift();
+    @(negedge clk_reg);
+    @(negedge clk_wr);
+    #0.5;
+    scan_en = 1'b1;
+    recorder_hold = 1'b1;
+    #12.0;
+    test_mode = 1'b1;
+  endtask
+
+  // scan_en falls in the low phase of clk_wr, so the recorder takes the next word
+  task automatic leave_shift();
+    @(negedge clk_reg);
+    #1.0;
+    test_mode = 1'b0;
+    @(negedge clk_wr);
+    #0.5;
+    scan_en = 1'b0;
+    recorder_hold = 1'b0;
+  endtask
+
+  task automatic capture(input bit select);
+    test_occ_sel = select;
+    #5.0;
+    scan_en = 1'b0;
+    if (select) begin
+      repeat (8) @(posedge clk_wr);
+    end else begin
+      repeat (8) @(posedge clk_rd);
+    end
+    #3.0;
+    scan_en = 1'b1;
+    #200.0;
+  endtask
+
+  // one scan_clk cycle of the planned 50 ns: high half first, callers wait the low half before
+  task automatic pulse_scan_clk();
+    scan_clk = 1'b1;
+    #25.0;
+    scan_clk = 1'b0;
+  endtask
+
+  function automatic void expected_word(input int index, output logic [3:0] nrz, output logic [15:0] precomp,
+                                        output logic [11:0] overshoot);
+    int n;
+    int context_index;
+    for (int lane = 0; lane < 4; lane++) begin
+      n = 4 * index + lane;
+      context_index = expected_context(n);
+      nrz[lane] = expected_bit(n);
+      precomp[4 * lane +: 4] = 4'h0;
+      overshoot[3 * lane +: 3] = 3'h0;
+      if (expected_bit(n) != expected_bit(n - 1)) begin
+        precomp[4 * lane +: 4] = cmd_codes[context_index][3:0];
+        overshoot[3 * lane +: 3] = cmd_codes[context_index][6:4];
+      end
+    end
+  endfunction
+
+  task automatic expect_writer_word(input int index, input string what);
+    logic [3:0] nrz;
+    logic [15:0] precomp;
+    logic [11:0] overshoot;
+    expected_word(index, nrz, precomp, overshoot);
+    check(wr_gate === 1'b1 && wr_nrz === nrz && wr_precomp === precomp && wr_overshoot === overshoot,
+          $sformatf("%s: wr_ pins %b %h %h %h, word %0d of the field is %h %h %h", what, wr_gate, wr_nrz, wr_precomp,
+                    wr_overshoot, index, nrz, precomp, overshoot));
+  endtask
+
+  task automatic record_word(input int index);
+    logic [3:0] nrz;
+    logic [15:0] precomp;
+    logic [11:0] overshoot;
+    expected_word(index, nrz, precomp, overshoot);
+    for (int lane = 0; lane < 4; lane++) begin
+      field_bit.push_back(nrz[lane]);
+      field_precomp.push_back(precomp[4 * lane +: 4]);
+      field_overshoot.push_back(overshoot[3 * lane +: 3]);
+    end
+  endtask
+
+  task automatic test_scan_modes();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] reference_words;
+    logic [31:0] reference_missed;
+    logic [31:0] reference_value;
+    int reference_idle;
+    int word;
+    int base;
+    default_channel();
+    channel_offset = 1;
+    configure(1, 4, 16, 96, 'h2B6D, 'hFFFF, 16, 16);
+    set_measure_codes();
+
+    // reference pass with a gap of idle cycles in the data
+    pause_edges = 0;
+    pause_at = play_count + 60;
+    issue(MEASURE);
+    wait (paused == 1'b1);
+    while (pause_edges < 30) begin
+      @(negedge clk_rd);
+    end
+    pause_at = -1;
+    finish_command(CAUSE_NONE, 100);
+    read_register(DATA_WORD_COUNT, reference_words);
+    read_register(DATA_CYCLES, value);
+    reference_idle = int'(value) - int'(reference_words) - pause_edges;
+    read_register(MISSED, reference_missed);
+    read_register(REFERENCE, reference_value);
+
+    // the writer stands still in shift and takes two words in a clk_wr capture only
+    base = fields_started;
+    pause_edges = 0;
+    pause_at = play_count + 60;
+    issue(MEASURE);
+    wait_fields_started(base + 1, "scan_modes");
+    wait_wr_cycles(40);
+    enter_shift();
+    word = field_bit.size() / 4 - 1;
+    #100.0;
+    expect_writer_word(word, "shift entered");
+    capture(1'b1);
+    expect_writer_word(word + 2, "clk_wr capture");
+    record_word(word + 1);
+    record_word(word + 2);
+    capture(1'b0);
+    expect_writer_word(word + 2, "clk_rd capture");
+    capture(1'b1);
+    expect_writer_word(word + 4, "second clk_wr capture");
+    record_word(word + 3);
+    record_word(word + 4);
+    leave_shift();
+
+    // clk_rd edges in the gap are idle cycles counted in DATA_CYCLES: two for each clk_rd capture
+    wait (paused == 1'b1);
+    repeat (3) @(negedge clk_rd);
+    enter_shift();
+    capture(1'b0);
+    capture(1'b1);
+    capture(1'b0);
+    capture(1'b1);
+    capture(1'b0);
+    leave_shift();
+    repeat (5) @(negedge clk_rd);
+    pause_at = -1;
+    finish_command(CAUSE_NONE, 100);
+    expect_read(DATA_WORD_COUNT, reference_words, "DATA_WORD_COUNT with captures in the gap");
+    expect_read(MISSED, reference_missed, "MISSED with captures in the gap");
+    expect_read(REFERENCE, reference_value, "REFERENCE with captures in the gap");
+    read_register(DATA_CYCLES, value);
+    check(int'(value) - int'(reference_words) == reference_idle + pause_edges + 6,
+          $sformatf("DATA_CYCLES %0d with %0d func idle edges and three clk_rd captures, %0d expected", value, pause_edges,
+                    reference_idle + pause_edges + 6 + int'(reference_words)));
+    expect_access_error(1'b0, "captures");
+
+    // the end of a START waits under rst_reg_n; a MEASURE then lands in the first
+    // idle clk_rd cycle and must run as iteration 0
+    configure(1, 4, 16, 32, 'h0BAD, 'hFFFF, 16, 16);
+    base = fields_done;
+    issue(START);
+    wait_fields_done(base + 4, "scan_modes START");
+    rst_reg_n = 1'b0;
+    drain_playback();
+    wait_rd_cycles(5000);
+    command_active = 1'b0;
+    enter_shift();
+    rst_reg_n = 1'b1;
+    test_occ_sel = 1'b1;
+    #5.0;
+    scan_en = 1'b0;
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      #25.0;
+      pulse_scan_clk();
+    end
+    #5.0;
+    check(stat_busy === 1'b0 && stat_done === 1'b1 && stat_error === 1'b0,
+          $sformatf("end of the START after rst_reg_n in capture: stat_busy %b stat_done %b stat_error %b", stat_busy, stat_done, stat_error));
+
+    // the request rises between the two pulses of a clk_rd capture, one edge after the end acknowledge
+    begin_command(MEASURE);
+    reg_write = 1'b1;
+    reg_addr = CONTROL;
+    reg_wdata = MEASURE;
+    reg_req = 1'b1;
+    #25.0;
+    scan_en = 1'b1;
+    #5.0;
+    test_occ_sel = 1'b0;
+    #5.0;
+    scan_en = 1'b0;
+    repeat (3) @(posedge clk_rd);
+    #3.0;
+    pulse_scan_clk();
+    repeat (5) @(posedge clk_rd);
+    #3.0;
+    scan_en = 1'b1;
+    #200.0;
+    capture(1'b0);
+    test_occ_sel = 1'b1;
+    #5.0;
+    scan_en = 1'b0;
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      #25.0;
+      pulse_scan_clk();
+    end
+    #5.0;
+    check(reg_ack === 1'b1 && reg_rdata === 32'h0, $sformatf("MEASURE in the first idle cycle: reg_ack %b reg_rdata 0x%08h", reg_ack, reg_rdata));
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_wdata = 32'h0;
+    #25.0;
+    pulse_scan_clk();
+    #5.0;
+    check(reg_ack === 1'b0 && stat_busy === 1'b1, $sformatf("MEASURE in the first idle cycle: reg_ack %b stat_busy %b", reg_ack, stat_busy));
+    #25.0;
+    scan_en = 1'b1;
+    leave_shift();
+    command_time = $realtime;
+    read_register(SEQ_STATUS, value);
+    check(value[2:0] != 3'd0 && value[5:4] == 2'd0, $sformatf("SEQ_STATUS 0x%08h: MEASURE after a START expected running in iteration 0", value));
+    finish_command(CAUSE_NONE, 100);
+    expect_access_error(1'b0, "MEASURE in the first idle cycle");
   endtask
 
   // rst_rd_n alone
@@ -1584,6 +1829,25 @@ module gumi_wpc_tb;
     rst_wr_n = 1'b1;
     wait_flags_clear("rst_wr_n while idle");
 
+    // released with clk_wr stopped, the reset lasts two clk_wr edges more and the
+    // acknowledge two after that, so the flag is still set after four slow edges
+    rst_wr_n = 1'b0;
+    wait_wr_cycles(2);
+    clk_wr_running = 1'b0;
+    repeat (2) @(negedge clk_reg);
+    rst_wr_n = 1'b1;
+    for (int edges = 1; edges <= 4; edges++) begin
+      #20.0;
+      clk_wr_step = 1'b1;
+      #20.0;
+      clk_wr_step = 1'b0;
+      repeat (4) @(negedge clk_reg);
+      read_register(STATUS, status);
+      check(status[5] === 1'b1, $sformatf("STATUS 0x%02h: wr_in_reset cleared %0d clk_wr edges after rst_wr_n rose", status, edges));
+    end
+    clk_wr_running = 1'b1;
+    wait_flags_clear("rst_wr_n released with clk_wr stopped");
+
     // clean calibration afterwards
     run_start(300);
     expect_golden("calibration after rst_wr_n");
@@ -1739,6 +2003,16 @@ module gumi_wpc_tb;
     read_register(SEQ_STATUS, sequencer_status);
     check(sequencer_status[16] === 1'b1, $sformatf("SEQ_STATUS 0x%08h after a loss: sync not found", sequencer_status));
     write_register(STATUS, 32'h4);
+    drain_playback();
+
+    // the same stream with LOSS_THRESHOLD 0 is collected to the end
+    configure(1, 4, 16, 128, 'h0ACE, 'hFFFF, 0, 16);
+    issue(MEASURE);
+    finish_command(CAUSE_NONE, 100);
+    read_register(DATA_WORD_COUNT, value);
+    check(value >= 127 && value <= 130, $sformatf("DATA_WORD_COUNT %0d with the loss test disabled", value));
+    read_register(MISSED, value);
+    check(value > 0, "no transition missed in the inverted part of the stream");
     channel_invert_from = -1;
     drain_playback();
 
@@ -1839,6 +2113,7 @@ module gumi_wpc_tb;
       "calibrate": begin
         start_up();
         queue_case("calibrate", 0, 1'b1);
+        queue_case("calibrate_limits", 0, 1'b1);
       end
       "gaps": begin
         start_up();
