@@ -14,11 +14,11 @@ export TMPDIR := /tmp
 export TERM ?= dumb
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: synth floorplan pdn scan place_global place ci-flow check-floorplan check-floorplan-bad clean-flow
+.PHONY: views synth floorplan pdn scan place_global place ci-flow ci-flow-bad check-floorplan check-floorplan-bad clean-flow
 
 # flow, stage by stage; a stage reruns only when the content of its scripts, constraints or inputs changes
 
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_FILES = $(shell /usr/bin/python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FLOW_LIB := flow/config.tcl flow/lib.tcl
 FLOW_SDC := constraints/flow.sdc constraints/environment.sdc constraints/fast_ports.sdc constraints/interface.sdc
 MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
@@ -82,6 +82,15 @@ ci-flow: place_global
 	done; exit $$status
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/place_global.odb
 
+# the constraint checks must fail on an SDC with a name that matches nothing and an output left without a delay
+ci-flow-bad: place_global
+	@if CI_MODE=func CI_SDC=tests/flow/bad_constraints.sdc $(OPENROAD) flow/ci_checks.tcl > $(BUILD)/logs/ci_bad.log 2>&1; \
+		then echo "ci-flow-bad: checks passed a bad SDC"; exit 1; fi
+	@grep -q '^FAIL  tests/flow/bad_constraints.sdc read cleanly' $(BUILD)/logs/ci_bad.log \
+		&& grep -q '^FAIL  func: every endpoint constrained: wr_gate' $(BUILD)/logs/ci_bad.log \
+		|| { grep -E '^(PASS|FAIL)' $(BUILD)/logs/ci_bad.log; echo "ci-flow-bad: faults not reported"; exit 1; }
+	@echo "ci-flow-bad: the unmatched name and the unconstrained output both fail as expected"
+
 CHECK_DB ?= $(BUILD)/placed.odb
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --db $(CHECK_DB) 2>&1 | grep -E '^(PASS|FAIL|FLOORPLAN)' \
@@ -104,3 +113,40 @@ check-floorplan-bad: place_global
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# verification: reference model, own checks and the sign-off function checks
+
+PYTHON ?= /usr/bin/python3
+SIGNOFF_CONFIG := signoff/gumi_wpc.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: cases model-test check-occ check-sram-model check-locator bench mutants early tests ci
+
+cases:
+	$(PYTHON) model/gen_cases.py --subphases $(SUBPHASES)
+
+model-test:
+	cd model && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m unittest
+
+check-occ:
+	bash tests/occ/run.sh
+
+check-sram-model:
+	bash tests/sram_model/run.sh
+
+check-locator:
+	bash tests/locator/run.sh
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+early: place_global
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place_global.odb --out build/signoff/early
+
+tests: model-test check-occ check-sram-model check-locator
+
+# the README's test command
+ci: tests bench mutants ci-flow ci-flow-bad check-floorplan-bad early
