@@ -96,7 +96,7 @@ def first_data_word(settings, offset):
 def run_measure(case, word_lag):
     case.banks = model.Banks()
     stream = [samples if valid else None for valid, samples in case.stream]
-    case.run = model.measure([stream], case.settings, case.banks, case.codes, word_lag)
+    case.run = model.measure([stream] * case.settings.pass_count, case.settings, case.banks, case.codes, word_lag)
     return case.run
 
 
@@ -202,6 +202,58 @@ def sync_timeout_case(subphases, word_lag):
     case.stream = [(True, word) for word in model.words_of(samples)]
     run = run_measure(case, word_lag)
     expect(run.cause == 1, "sync_timeout: no timeout")
+    return case
+
+
+def pulses_case(subphases, word_lag):
+    settings = model.Settings(subphases=subphases, data_words=200, prbs_seed=0x6A1F, passes=2)
+    rng = random.Random(4008)
+    channel, codes = channel_tables(rng, settings, extremes=False)
+    offset = 3
+    bits, precomp, overshoot = model.writer_codes(settings, codes)
+    samples = model.read_back(bits, precomp, overshoot, channel, offset)
+
+    # the samples in the middle of an isolated bit and of the bit after it take small values
+    # of the neighbours' sign, so that the interpolated dip between them crosses zero twice
+    levels = [(0, 4), (0, 5), (1, 3), (0, 3), (1, 2), (0, 8), (2, 1), (3, 1), (0, 2), (1, 4)]
+    places = 0
+    for n in range(4 * (settings.preamble_length + 4) + 2, len(bits) - 1):
+        if bits[n - 2:n + 2] in ([1, 0, 1, 1], [0, 1, 0, 0]):
+            sign = 1 if bits[n - 2] else -1
+            middle, after = levels[places % len(levels)]
+            samples[n + 32 + offset] = sign * middle
+            samples[n + 33 + offset] = sign * after
+            places += 1
+
+    case = Case("pulses", "isolated bits with both crossings in one cell, two read passes", settings, offset,
+                MEASURE | READ_ONLY, channel, codes)
+    case.stream = [(True, word) for word in model.words_of(samples)]
+    run = run_measure(case, word_lag)
+    doubles = collections.Counter(lane for word in run.last.crossings for lane, (_, last) in enumerate(word) if last)
+    expect(run.cause == 0, f"pulses: pass ended with cause {run.cause}")
+    expect(all(doubles[lane] >= 10 for lane in range(4)), f"pulses: too few cells with two crossings {dict(doubles)}")
+    case.notes.append(f"{places} isolated bits; cells with two crossings in lanes 0 to 3: "
+                      + ", ".join(str(doubles[lane]) for lane in range(4)))
+    return case
+
+
+def loop_limit_case(subphases, word_lag, name, target, early):
+    settings = model.Settings(subphases=subphases, data_words=48, prbs_seed=0x2D4B, loop_gain=0,
+                              targets=[target & 0xFF] * 32)
+    rng = random.Random(4009)
+    channel, codes = channel_tables(rng, settings, extremes=False)
+
+    # at the lower limit the centre lies in the previous cell, so only early edges keep every error negative
+    purpose = f"LOOP_GAIN 0 and every target {target}"
+    if early:
+        channel.natural_shift = [-20] * 32
+        codes = [code & 0x70 for code in codes]
+        purpose = f"LOOP_GAIN 0, every target {target} and every edge 20/64 of a cell early"
+    case = Case(name, purpose + ", so the accumulator saturates", settings, 2, MEASURE | READ_ONLY, channel, codes)
+    case.stream = [(True, word) for word in field_stream(settings, channel, codes, case.offset)]
+    run = run_measure(case, word_lag)
+    expect(run.cause == 0 and run.last.reference == (127 if target < 0 else -128),
+           f"{name}: reference {run.last.reference} is not at its limit")
     return case
 
 
@@ -376,6 +428,8 @@ of equal bits would otherwise decay to -L. NAT and OVN are given as the low
 8 bits of their two's complement values. Read-only cases are not bound to
 the NAT range of the closed-loop channel, and ``locate_s*`` moves two
 contexts by -36/64 of a cell so that their crossings fall in the previous
+cell. ``pulses`` sets the two samples around each isolated data bit to small
+values of the settled level, so that both crossings of the bit fall in one
 cell.
 
 Expected figures assume that stage 8 takes word m a fixed number of cycles
@@ -434,7 +488,9 @@ def main():
     lag = arguments.word_lag
     cases = [locate_case(subphases, tables, lag), gaps_case(subphases, lag), sync_lost_case(subphases, lag),
              sync_timeout_case(subphases, lag), same_bin_case(subphases, lag), calibrate_case(subphases, lag),
-             calibrate_limits_case(subphases, lag)]
+             calibrate_limits_case(subphases, lag), pulses_case(subphases, lag),
+             loop_limit_case(subphases, lag, "loop_high", -128, False),
+             loop_limit_case(subphases, lag, "loop_low", 127, True)]
     cases += [locate_case(value, tables, lag) for value in UNIT_SUBPHASES if value != subphases]
 
     # the folder is rewritten whole, so that a case of an earlier setting cannot remain

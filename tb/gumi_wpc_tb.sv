@@ -188,6 +188,7 @@ module gumi_wpc_tb;
   realtime access_end_time = -1.0;
   int access_cycles = 0;
   bit access_lost = 1'b0;
+  int access_hold = 0;
   bit reg_reset_seen = 1'b0;
   logic [1:0] int_enable_shadow = 2'b11;
 
@@ -253,6 +254,11 @@ module gumi_wpc_tb;
           if (access_address == INT_ENABLE) begin
             int_enable_shadow = access_data[1:0];
           end
+        end
+        for (int hold = 0; hold < access_hold; hold++) begin
+          @(negedge clk_reg);
+          check(reg_ack === 1'b1 && reg_rdata === access_value,
+                $sformatf("reg_ack %b reg_rdata 0x%08h while reg_req is held after the acknowledge of 0x%02h", reg_ack, reg_rdata, access_address));
         end
       end
       reg_req = 1'b0;
@@ -1135,6 +1141,17 @@ module gumi_wpc_tb;
     check(differences == 0, $sformatf("%s: calibration result differs from the undisturbed one", what));
   endtask
 
+  task automatic wait_sequencer_state(input int wanted, input string what);
+    logic [31:0] sequencer_status;
+    bit seen;
+    seen = 1'b0;
+    for (int i = 0; i < 4000 && !seen && stat_busy === 1'b1; i++) begin
+      read_register(SEQ_STATUS, sequencer_status);
+      seen = int'(sequencer_status[2:0]) == wanted;
+    end
+    check(seen, $sformatf("%s: SEQ_STATUS never showed state %0d", what, wanted));
+  endtask
+
   task automatic watch_gate_after_rd_reset();
     repeat (3) @(posedge clk_wr);
     @(negedge clk_wr);
@@ -1364,6 +1381,14 @@ module gumi_wpc_tb;
     issue(MEASURE);
     wait_end(100);
     issue(MEASURE);
+    finish_command(CAUSE_NONE, 100);
+
+    // a slow host holds the request after the acknowledge, and each access is carried out once
+    access_hold = 3;
+    expect_read(IDENT, IDENT_VALUE, "IDENT with the request held");
+    expect_read(PASS_CONFIG, 32'h41, "PASS_CONFIG with the request held");
+    issue(MEASURE);
+    access_hold = 0;
     finish_command(CAUSE_NONE, 100);
 
     // an abort during the write pass with the error masked
@@ -1728,6 +1753,23 @@ module gumi_wpc_tb;
     end
     expect_read(STATUS, 32'h0, "STATUS before the clean calibration");
 
+    // short pulse in the sum and step of iteration 0, then a command as soon as the flags clear
+    reset_config();
+    issue(START);
+    wait_sequencer_state(6, "reset_rd");
+    rst_rd_n = 1'b0;
+    #20.0;
+    rst_rd_n = 1'b1;
+    wait_busy_low(20, "short rst_rd_n in the sum");
+    command_active = 1'b0;
+    wait_flags_clear("short rst_rd_n in the sum");
+    expect_read(STATUS, 32'h4, "STATUS after a short rst_rd_n in the sum");
+    write_register(STATUS, 32'h4);
+    reset_shadows();
+    issue(MEASURE);
+    finish_command(CAUSE_NONE, 100);
+    expect_read(MISSED, 32'h0, "MISSED of a MEASURE after rst_rd_n in the sum");
+
     // clean calibration afterwards
     reset_config();
     run_start(300);
@@ -2018,6 +2060,8 @@ module gumi_wpc_tb;
 
     queue_case("sync_timeout", 0, 1'b0);
     queue_case("sync_lost", 1, 1'b0);
+    queue_case("loop_high", 1, 1'b0);
+    queue_case("loop_low", 1, 1'b0);
   endtask
 
   // banks hold the sum of every pass of an iteration
@@ -2119,6 +2163,7 @@ module gumi_wpc_tb;
         start_up();
         queue_case("gaps", 1, 1'b0);
         queue_case($sformatf("locate_s%0d", SUBPHASES), 2, 1'b0);
+        queue_case("pulses", 1, 1'b0);
       end
       default: error($sformatf("unknown test %s", test_name));
     endcase
