@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 export TERM ?= dumb
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: views synth floorplan pdn scan place_global place ci-flow ci-flow-bad check-floorplan check-floorplan-bad clean-flow
+.PHONY: views synth floorplan pdn scan place_global place cts route_global route gds ci-flow ci-flow-bad check-floorplan check-floorplan-bad clean-flow
 
 # flow, stage by stage; a stage reruns only when the content of its scripts, constraints or inputs changes
 
@@ -73,6 +73,29 @@ place: place_global
 	@cat $(BUILD)/reports/place_timing.txt $(BUILD)/reports/place_func.txt $(BUILD)/reports/place_shift.txt \
 		$(BUILD)/reports/place_capture.txt
 
+cts: place
+	$(call stage,cts,$(BUILD)/cts.odb,$(FLOW_LIB) $(FLOW_SDC) flow/cts.tcl $(BUILD)/placed.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts_func,$(BUILD)/reports/cts_func.txt,$(FLOW_LIB) $(FLOW_SDC) constraints/func.sdc \
+		flow/report_timing.tcl $(BUILD)/cts.odb,STAGE=cts MODE=func $(OPENROAD) flow/report_timing.tcl)
+	$(call stage,cts_shift,$(BUILD)/reports/cts_shift.txt,$(FLOW_LIB) $(FLOW_SDC) constraints/shift.sdc \
+		flow/report_timing.tcl $(BUILD)/cts.odb,STAGE=cts MODE=shift $(OPENROAD) flow/report_timing.tcl)
+	$(call stage,cts_capture,$(BUILD)/reports/cts_capture.txt,$(FLOW_LIB) $(FLOW_SDC) constraints/capture.sdc \
+		flow/report_timing.tcl $(BUILD)/cts.odb,STAGE=cts MODE=capture $(OPENROAD) flow/report_timing.tcl)
+	@cat $(BUILD)/reports/cts_timing.txt $(BUILD)/reports/cts_func.txt $(BUILD)/reports/cts_shift.txt \
+		$(BUILD)/reports/cts_capture.txt
+
+route_global: cts
+	$(call stage,route_global,$(BUILD)/route_global.odb,$(FLOW_LIB) $(FLOW_SDC) flow/route_global.tcl $(BUILD)/cts.odb,\
+		$(OPENROAD) flow/route_global.tcl)
+	@cat $(BUILD)/reports/route_global_timing.txt
+
+route: route_global
+	$(call stage,route,$(BUILD)/final.odb,$(FLOW_LIB) $(FLOW_SDC) flow/route.tcl $(BUILD)/route_global.odb,\
+		$(OPENROAD) flow/route.tcl)
+
+gds: route
+	$(call stage,gds,$(BUILD)/final.gds,flow/gds.sh $(BUILD)/final.def $(BUILD)/views/*.lef,bash flow/gds.sh)
+
 # ci: through global placement, then the constraint, macro and supply checks and the floorplan targets
 ci-flow: place_global
 	@status=0; for mode in flow func shift capture; do \
@@ -120,7 +143,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/gumi_wpc.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: cases model-test check-occ check-sram-model check-locator bench mutants early tests ci
+.PHONY: cases model-test check-occ check-sram-model check-locator check-reset-x check-scan-shift bench mutants early tests ci ci-scan-shift
 
 cases:
 	$(PYTHON) model/gen_cases.py --subphases $(SUBPHASES)
@@ -137,6 +160,15 @@ check-sram-model:
 check-locator:
 	bash tests/locator/run.sh
 
+check-reset-x:
+	bash tests/reset_x/run.sh all
+
+# scan shift through every chain of a stitched database's netlist; CI reads the globally placed one
+SCAN_DB ?= $(BUILD)/final.odb
+check-scan-shift:
+	SCAN_DB=$(SCAN_DB) $(OPENROAD) tests/scan_shift/write_netlist.tcl
+	bash tests/scan_shift/run.sh all build/scan_shift/gumi_wpc.v $(BUILD)/scan_chains.txt
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
@@ -146,7 +178,10 @@ mutants:
 early: place_global
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place_global.odb --out build/signoff/early
 
-tests: model-test check-occ check-sram-model check-locator
+tests: model-test check-occ check-sram-model check-locator check-reset-x
 
 # the README's test command
-ci: tests bench mutants ci-flow ci-flow-bad check-floorplan-bad early
+ci: tests bench mutants ci-flow ci-flow-bad check-floorplan-bad early ci-scan-shift
+
+ci-scan-shift: place_global
+	$(MAKE) --no-print-directory check-scan-shift SCAN_DB=$(BUILD)/place_global.odb

@@ -28,3 +28,13 @@ set place_density 0.6
 set wide_net_loads 200
 set wide_net_fanout 24
 set dont_use_cells {*__probe_* *__probec_* *__lpflow_* *__edf* *__sedf* *__dlclkp* *__dly* *__clkdlybuf*}
+
+# clock trees
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+
+# timing repair
+set setup_margin 0.05
+set hold_margin 0.05

@@ -149,7 +149,7 @@ proc buffer_wide_net {net fanout} {
             set strip [lsort -integer -index 2 [lrange $loads [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
             for {set start 0} {$start < [llength $strip]} {incr start $fanout} {
                 set group [lrange $strip $start [expr {$start + $fanout - 1}]]
-                set buffer [odb::dbInst_create $block $master ${name}_tree_${level}_$index]
+                set buffer [odb::dbInst_create $block $master ${name}_tree_buffer_${level}_$index]
                 set branch [odb::dbNet_create $block ${name}_tree_${level}_$index]
                 set sum_x 0
                 set sum_y 0

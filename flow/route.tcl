@@ -1,0 +1,27 @@
+source flow/lib.tcl
+read_stage route_global {ss_100C_1v60 ff_n40C_1v95}
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+
+set_routing_layers -signal met1-$max_signal_layer -clock met3-$max_signal_layer
+set route_options [list -output_drc $reports/route_drc.txt -droute_end_iter 64 -verbose 1 \
+    -bottom_routing_layer met1 -top_routing_layer $max_signal_layer]
+detailed_route {*}$route_options
+
+# antennas left after routing: diodes, then the changed nets again
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2
+    detailed_route {*}$route_options
+}
+check_antennas -report_file $reports/route_antennas.txt
+
+# fill, supplies and the hand-off views
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+connect_supplies
+foreach net {VDD VSS} { check_power_grid -net $net }
+save_stage final
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+report_design_area
