@@ -143,7 +143,8 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/gumi_wpc.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: cases model-test check-occ check-sram-model check-locator check-reset-x check-scan-shift bench mutants early tests ci ci-scan-shift
+.PHONY: cases model-test check-occ check-sram-model check-locator check-reset-x check-scan-shift check-clocks check-clocks-bad
+.PHONY: bench mutants early tests ci ci-scan-shift signoff signoff-run own-checks
 
 cases:
 	$(PYTHON) model/gen_cases.py --subphases $(SUBPHASES)
@@ -178,6 +179,14 @@ mutants:
 early: place_global
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place_global.odb --out build/signoff/early
 
+# insertion and skew for each domain, mode and corner, and the bank capture clocks against clk1
+CLOCK_DB ?= $(BUILD)/final.odb
+check-clocks:
+	bash scripts/clock_report.sh good $(CLOCK_DB)
+
+check-clocks-bad:
+	bash scripts/clock_report.sh bad $(CLOCK_DB)
+
 tests: model-test check-occ check-sram-model check-locator check-reset-x
 
 # the README's test command
@@ -185,3 +194,17 @@ ci: tests bench mutants ci-flow ci-flow-bad check-floorplan-bad early ci-scan-sh
 
 ci-scan-shift: place_global
 	$(MAKE) --no-print-directory check-scan-shift SCAN_DB=$(BUILD)/place_global.odb
+
+# the full sign-off: every stage to GDS, the command in every mode and corner, then the own checks
+# on the routed design; a failure of one does not stop the others, and the target fails if any did
+SIGNOFF_OUT := build/signoff/full
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: tests
+	$(MAKE) --no-print-directory check-scan-shift SCAN_DB=$(BUILD)/final.odb
+	$(MAKE) --no-print-directory check-clocks check-clocks-bad CLOCK_DB=$(BUILD)/final.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/final.odb

@@ -37,6 +37,6 @@ source constraints/interface.sdc
 set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 
 # the tester changes test_mode and scan_en only with scan_clk low and the fast clocks
-# gated off, so the select pins of the clock muxes carry no gating check here; the mode
-# constraints hold both ports constant
-set_false_path -to [get_pins {u_occ_rd.u_clock_mux.u_clk*_nand/B u_occ_wr.u_clock_mux.u_clk*_nand/B u_reg_clock_mux.u_clk*_nand/B}]
+# gated off, and the mode constraints hold both ports constant; their hold checks here,
+# the gating checks on the clock mux selects among them, carry no event
+set_false_path -hold -from [get_ports {scan_en test_mode}]

@@ -24,7 +24,7 @@ set scan_chain_count 8
 set synchronizer_first_stage *first_stage*
 
 # placement
-set place_density 0.6
+set place_density 0.5
 set wide_net_loads 200
 set wide_net_fanout 24
 set dont_use_cells {*__probe_* *__probec_* *__lpflow_* *__edf* *__sedf* *__dlclkp* *__dly* *__clkdlybuf*}

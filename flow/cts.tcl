@@ -9,7 +9,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # trees below the controllers; the controller cells stay where the floorplan fixed them
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+    -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -apply_ndr none
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
