@@ -72,7 +72,7 @@ Register, status and scan ports have 25 ns budgets. In capture mode the clk_reg 
 Register port
 -------------
 
-An access is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` once the access is complete, with ``reg_rdata`` valid for a read (zero for a write). The host then lowers ``reg_req``, and the block lowers ``reg_ack`` in the next cycle. A new request may start once ``reg_ack`` is low. A register in the clk_reg domain completes in two ``clk_reg`` cycles; one in the clk_rd domain takes the bridge's round trip, about four ``clk_reg`` cycles.
+An access is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` once the access is complete, with ``reg_rdata`` valid for a read (zero for a write). The host then lowers ``reg_req``, and the block lowers ``reg_ack`` in the next cycle. A new request may start once ``reg_ack`` is low. A register in the clk_reg domain completes in two ``clk_reg`` cycles; one in the clk_rd domain takes the bridge's round trip, about six ``clk_reg`` cycles.
 
 An access is refused when it cannot be carried out. A refused access is acknowledged as usual, a write has no effect, a read returns zero, and STATUS.access_error is set.
 

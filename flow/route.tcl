@@ -4,8 +4,7 @@ set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 
 set_routing_layers -signal met1-$max_signal_layer -clock met3-$max_signal_layer
-set route_options [list -output_drc $reports/route_drc.txt -droute_end_iter 64 -verbose 1 \
-    -bottom_routing_layer met1 -top_routing_layer $max_signal_layer]
+set route_options [list -output_drc $reports/route_drc.txt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 
 # antennas left after routing: diodes, then the changed nets again

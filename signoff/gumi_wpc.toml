@@ -1,6 +1,9 @@
 include = "signoff/gumi_wpc.limits.toml"
 design = "design.json"
 
+# a flat block of 38,000 cells and eight macros: twice the default tool time-outs
+patience = 2
+
 # the database under judgement; an earlier stage can be read with -D stage=cts
 [vars]
 stage = "final"
