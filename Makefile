@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 export TERM ?= dumb
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: views synth floorplan pdn scan place_global place cts route_global route gds ci-flow ci-flow-bad check-floorplan check-floorplan-bad clean-flow
+.PHONY: views synth floorplan pdn scan place_global place cts route_global route eco gds ci-flow ci-flow-bad check-floorplan check-floorplan-bad clean-flow
 
 # flow, stage by stage; a stage reruns only when the content of its scripts, constraints or inputs changes
 
@@ -93,8 +93,19 @@ route: route_global
 	$(call stage,route,$(BUILD)/final.odb,$(FLOW_LIB) $(FLOW_SDC) flow/route.tcl $(BUILD)/route_global.odb,\
 		$(OPENROAD) flow/route.tcl)
 
-gds: route
-	$(call stage,gds,$(BUILD)/final.gds,flow/gds.sh $(BUILD)/final.def $(BUILD)/views/*.lef,bash flow/gds.sh)
+# repair of the last electrical and timing misses on the routed database, on parasitics
+# extracted before and after
+eco: route
+	$(call stage,extract_final,$(BUILD)/final.spef,$(FLOW_LIB) $(FLOW_SDC) flow/extract.tcl $(BUILD)/final.odb,\
+		STAGE=final $(OPENROAD) flow/extract.tcl)
+	$(call stage,eco,$(BUILD)/eco.odb,$(FLOW_LIB) $(FLOW_SDC) flow/eco.tcl $(BUILD)/final.odb $(BUILD)/final.spef,\
+		$(OPENROAD) flow/eco.tcl)
+	$(call stage,extract_eco,$(BUILD)/eco.spef,$(FLOW_LIB) $(FLOW_SDC) flow/extract.tcl $(BUILD)/eco.odb,\
+		STAGE=eco $(OPENROAD) flow/extract.tcl)
+	@cat $(BUILD)/reports/final_extracted.txt $(BUILD)/reports/eco_extracted.txt
+
+gds: eco
+	$(call stage,gds,$(BUILD)/eco.gds,flow/gds.sh $(BUILD)/eco.def $(BUILD)/views/*.lef,bash flow/gds.sh)
 
 # ci: through global placement, then the constraint, macro and supply checks and the floorplan targets
 ci-flow: place_global
@@ -165,7 +176,7 @@ check-reset-x:
 	bash tests/reset_x/run.sh all
 
 # scan shift through every chain of a stitched database's netlist; CI reads the globally placed one
-SCAN_DB ?= $(BUILD)/final.odb
+SCAN_DB ?= $(BUILD)/eco.odb
 check-scan-shift:
 	SCAN_DB=$(SCAN_DB) $(OPENROAD) tests/scan_shift/write_netlist.tcl
 	bash tests/scan_shift/run.sh all build/scan_shift/gumi_wpc.v $(BUILD)/scan_chains.txt
@@ -180,7 +191,7 @@ early: place_global
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place_global.odb --out build/signoff/early
 
 # insertion and skew for each domain, mode and corner, and the bank capture clocks against clk1
-CLOCK_DB ?= $(BUILD)/final.odb
+CLOCK_DB ?= $(BUILD)/eco.odb
 check-clocks:
 	bash scripts/clock_report.sh good $(CLOCK_DB)
 
@@ -201,10 +212,12 @@ SIGNOFF_OUT := build/signoff/full
 signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-own-checks: tests
-	$(MAKE) --no-print-directory check-scan-shift SCAN_DB=$(BUILD)/final.odb
-	$(MAKE) --no-print-directory check-clocks check-clocks-bad CLOCK_DB=$(BUILD)/final.odb
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/final.odb
+own-checks:
+	@status=0; \
+	for target in tests "check-scan-shift SCAN_DB=$(BUILD)/eco.odb" "check-clocks CLOCK_DB=$(BUILD)/eco.odb" \
+		"check-clocks-bad CLOCK_DB=$(BUILD)/eco.odb" "check-floorplan CHECK_DB=$(BUILD)/eco.odb"; do \
+		$(MAKE) --no-print-directory $$target || { status=1; echo "own-checks: $$target failed"; }; \
+	done; exit $$status

@@ -1,7 +1,7 @@
 Gumi-WPC design review
 ======================
 
-The plan was reviewed before any design work, from the requirements and the plan alone, by three reviews side by side: ordinary operation, limits, errors and mode changes, and budgets. A second review of the plan followed (entries S1 to S5). Each row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it. "Pending" marks a check that belongs to a later stage of the flow and has not run yet.
+The plan was reviewed before any design work, from the requirements and the plan alone, by three reviews side by side: ordinary operation, limits, errors and mode changes, and budgets. A second review of the plan followed (entries S1 to S5). Each row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it. "Open" marks a case whose check runs and still fails; the run records give its figures.
 
 Serious findings
 ----------------
@@ -17,7 +17,7 @@ Serious findings
    * - R1
      - The macro drives ``dout1`` invalid about 1 ns after each rising ``clk1`` edge, and its Liberty view states only a falling-edge arc. A capture flop clocked 0.3 ns late on another branch samples precharge data, and static timing still shows half a cycle of hold margin.
      - Each bank's capture flops share the macro's clock leaf; an own check bounds their clock arrival against ``clk1`` at every corner.
-     - The behavioural macro model drives read data to X 1 ns after the rising edge, so the bench fails on a late capture in simulation. The arrival check on the routed database is pending.
+     - The behavioural macro model drives read data to X 1 ns after the rising edge, so the bench fails on a late capture in simulation. The arrival check (``scripts/check_bank_clock.tcl``, bound of 0.10 ns either way) runs on the routed database and fails on the first full pass: capture flops arrive up to 0.42 ns before ``clk1`` at ss in the upper east bank. Open.
    * - R2
      - Two rules for clearing the banks: with four passes, clearing before each read pass erases three quarters of the data.
      - One rule: the banks are cleared once per iteration, before its first read pass.
@@ -45,7 +45,7 @@ Serious findings
    * - R8
      - Clock insertion over 3.5 ns at ss: the controller is two cells of about 1.0 ns, the tree reaches about 2 mm round the macros, and a south controller gives ``scan_clk`` a 1.7 mm trunk in shift.
      - Clock pins at the middle of the south edge, the ``clk_rd`` controller at the foot of the centre column, a fast gate and a NAND-built mux, a designed spine with planned levels, and a budget by segment and mode.
-     - Insertion and skew script for each domain, mode and corner: pending (after clock tree synthesis).
+     - Insertion and skew script for each domain, mode and corner (``scripts/clock_report.sh``). The first full pass misses it: 5.90 ns and 1.47 ns skew in ``clk_rd_occ`` at ss in func, because the tree was built by the tool and not as planned. Open.
    * - R9
      - Two macro pairs, a 300 um centre column and the edge channels need 2,826 um against an outline of 2,827 to 2,840 um, so the arrangement fits by chance.
      - The centre column is at least 200 um and takes the remaining width, so the arrangement needs 2.73 mm.
@@ -81,7 +81,7 @@ Serious findings
    * - S5
      - In R0 and MX the west 512x32's ``clk0`` faces the west edge channel; the upper one is 1.9 to 2.3 mm from the controller, which makes 3.58 to 3.80 ns of insertion against 3.5 ns.
      - The west macros are mirrored left to right, so ``clk0`` faces the pair's inner channel (about 1.6 mm).
-     - The floorplan check (orientation) and the pin distances printed at floorplan; insertion script after clock tree synthesis pending.
+     - The floorplan check (orientation) and the pin distances printed at floorplan: the worst macro clock pin is now 1.84 mm from the controller, against 2.24 mm in the plan's orientations and the 1.6 mm assumed. The insertion script on the routed design gives 5.90 ns at ss, so the budget is missed by more than this case explains. Open.
 
 Minor findings
 --------------
@@ -101,7 +101,7 @@ Minor findings
    * - R14
      - Timed from the pin, the input registers see the clock 1.5 to 3.4 ns after the pin, against 0.5 ns minimum input delay, so every ``rd_`` input misses hold.
      - Delay is added on those inputs; setup has about 6 ns to give.
-     - Hold at ss and ff in sign-off: pending (after clock tree synthesis).
+     - Hold at every corner in sign-off: on the first full pass every ``rd_`` input meets hold at ss, tt and ff, with delay added by the flow's hold repair.
    * - R15
      - Lane 3 of word n needs samples of word n+1.
      - A window stage holds the last sample of word n-1, word n and the first two samples of word n+1.

@@ -14,10 +14,10 @@ $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py \
     --reference-dir $build
 
 klayout -zz -rd design_name=gumi_wpc \
-    -rd in_def=$build/final.def \
+    -rd in_def=$build/eco.def \
     -rd in_files="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $sram/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds $sram/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds" \
     -rd seal_file="" \
-    -rd out_file=$build/final.gds \
+    -rd out_file=$build/eco.gds \
     -rd tech_file=$build/klayout.lyt \
     -rd layer_map="" \
     -r $FLOW_HOME/util/def2stream.py

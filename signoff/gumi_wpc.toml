@@ -4,14 +4,15 @@ design = "design.json"
 # a flat block of 38,000 cells and eight macros: twice the default tool time-outs
 patience = 2
 
-# the database under judgement; an earlier stage can be read with -D stage=cts
+# the database under judgement, the routed design after its ECO round; an earlier stage
+# can be read with -D stage=final or -D stage=cts
 [vars]
-stage = "final"
+stage = "eco"
 
 [files]
 synth = "build/gumi_wpc/synth.v"
 odb = "build/gumi_wpc/$stage.odb"
-gds = "build/gumi_wpc/final.gds"
+gds = "build/gumi_wpc/$stage.gds"
 
 # timing modes
 [[mode]]
@@ -118,3 +119,11 @@ scheme = "static"
 from = ["codes"]
 to = ["wr_overshoot", "wr_precomp"]
 reason = "the code table changes only between write passes, while wr_gate is low; the writer reads it only during a pass"
+
+# no register has a writable field above bit 15, so the upper half of the write bus is not read
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+         "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every writable register field lies in bits 15 to 0 of the register map; the bus is 32 bits wide for reads"
