@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is a run that decided something; its record beside this file gives the tool lines, the picture and the figures before and after. Timing is the flow's own report (``flow/report_timing.tcl`` or the stage summary) unless the row names the sign-off command. Setup is read at ss_100C_1v60 and hold at ff_n40C_1v95, in func mode, which gives the same figures as capture.
+
+===================  =======  ==============  =========  ==========  =========  ========  ======  ==============
+run                  commit   stage reached   WNS (ns)   TNS (ns)    hold (ns)  overflow  DRC     cell area (um2)
+===================  =======  ==============  =========  ==========  =========  ========  ======  ==============
+synth-subphases      3f91ae0  synthesis       n/a        n/a         n/a        n/a       n/a     265,356
+placement, 0.6       e38b4f7  placement       -0.130     -0.618      +0.067     1,996     n/a     n/r
+placement, 0.5       01fe39a  placement       +0.562     0           -0.039     n/a       n/a     368,595
+first-pass           0983d5c  clock trees     +0.092     0           -0.367     n/a       n/a     399,229
+first-pass           0983d5c  global route    -1.001     -15.324     -0.235     0         n/a     421,751
+first-pass           0983d5c  routed, GDS     -0.159     -0.159      -0.032     0         0       378,776
+first-pass, ECO      acebe61  routed, GDS     -0.690     -2.11       +0.020     0         0       381,100
+===================  =======  ==============  =========  ==========  =========  ========  ======  ==============
+
+Cell areas after synthesis are the standard cells alone; from placement on they are the design area less the 1,901,004 um2 of the macros, so taps, scan flops and clock and repair buffers are included and fill is not. The overflow of the 0.6 placement comes from a trial global route of its clock tree database (five rerouting iterations). Clock tree and global-route rows are the flow's timing with its own constraints (``constraints/flow.sdc``, scan_en and test_mode free), estimated from placement and global routes. The routed rows are the sign-off command's func timing with its own extraction (TNS is its total of the missing endpoints), hold the worst of every corner, DRC its deck's count, and area its cell area without taps and fill. n/a: not measured at that stage; n/r: measured but not recorded.
+
+Records: ``synth-subphases.rst``, ``placement.rst``, ``first-pass.rst``.
