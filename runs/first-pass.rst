@@ -70,7 +70,7 @@ IR drop, typical             0.33%                       0.33%
 power, workload              117.7 mW                    117.7 mW
 ===========================  ==========================  ==========================
 
-The hold misses and the port buffers are mended. The setup miss grew, at the clock gate enable of ``u_rd_regs.g_target[8]``: after the reroute its nor2_2 driver sees 120 fF and 2.06 ns of slew at ss. The reroute also needed 35 antenna diodes, which were added after the repair and were not repaired for. The round's nominal extraction read that path 0.43 ns better than sign-off's slow corner. ``test_occ_sel``, which the flow left without a port buffer because it is held by case analysis, carries seven diodes and a 1.5 ns slew. A second round that buffers every remaining bare port and repairs with wider margins is the next step.
+The hold misses and the port buffers are mended. The setup miss grew, at the clock gate enable of ``u_rd_regs.g_target[8]``: after the reroute its nor2_2 driver sees 120 fF and 2.06 ns of slew at ss. The reroute also needed 35 antenna diodes, which were added after the repair and were not repaired for. The round's nominal extraction read that path 0.43 ns better than sign-off's slow corner. ``test_occ_sel``, which the flow left without a port buffer because it is held by case analysis, carries seven diodes and a 1.5 ns slew. A second round was tried on the ECO database and stopped: it buffered every port whose first load was not a buffer, which also took 23 of the sample bus inputs and rd_valid, whose first loads are hold delay cells, resized 478 cells, and its detailed routing stood at 9,437 violations after seven iterations, against 667 after two in the first round. It was not kept. The next round must recognize delay cells as port buffers and route only the changed nets, with the other cells locked.
 
 Mutants
 -------
