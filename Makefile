@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 export TERM ?= dumb
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: views synth floorplan pdn scan place_global place cts route_global route eco gds ci-flow ci-flow-bad check-floorplan check-floorplan-bad clean-flow
+.PHONY: views synth floorplan pdn scan place_global place cts route_global route eco gds pictures ci-flow ci-flow-bad check-floorplan check-floorplan-bad clean-flow
 
 # flow, stage by stage; a stage reruns only when the content of its scripts, constraints or inputs changes
 
@@ -106,6 +106,11 @@ eco: route
 
 gds: eco
 	$(call stage,gds,$(BUILD)/eco.gds,flow/gds.sh $(BUILD)/eco.def $(BUILD)/views/*.lef,bash flow/gds.sh)
+
+# layout pictures of the placed and routed databases for the run records
+pictures:
+	STAGE=placed $(OPENROAD) flow/picture.tcl
+	STAGE=eco $(OPENROAD) flow/picture.tcl
 
 # ci: through global placement, then the constraint, macro and supply checks and the floorplan targets
 ci-flow: place_global

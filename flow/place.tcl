@@ -40,8 +40,3 @@ close $summary
 puts [read [open $reports/place_timing.txt]]
 report_design_area
 
-# layout picture for the run records, cells and macros without the grid
-foreach control {Nets/Power Nets/Ground Layers/met5 Layers/via4 Layers/met4 Layers/via3 Instances/Physical/*} {
-    gui::set_display_controls $control visible false
-}
-save_image -resolution 2.0 $reports/placed.png

@@ -7,6 +7,9 @@ The placed design of the placement record (density 0.5) was taken through every 
     signoff run signoff/gumi_wpc.toml -D stage=final -j 8 --record --out build/signoff/full
     make eco gds                             # extraction, repair round, routing: eco.odb, eco.gds
     make signoff SIGNOFF_FLAGS=--record      # the command on eco.odb, then every own check
+    make pictures                            # placed.png and eco.png in build/gumi_wpc/reports
+
+The picture shows the ECO database, with the grid and the met1 rails hidden.
 
 .. image:: images/routed.png
    :width: 600
