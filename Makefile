@@ -74,7 +74,7 @@ place: place_global
 		$(BUILD)/reports/place_capture.txt
 
 cts: place
-	$(call stage,cts,$(BUILD)/cts.odb,$(FLOW_LIB) $(FLOW_SDC) flow/cts.tcl $(BUILD)/placed.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,$(BUILD)/cts.odb,$(FLOW_LIB) $(FLOW_SDC) flow/cts.tcl flow/clock_tree.tcl $(BUILD)/placed.odb,$(OPENROAD) flow/cts.tcl)
 	$(call stage,cts_func,$(BUILD)/reports/cts_func.txt,$(FLOW_LIB) $(FLOW_SDC) constraints/func.sdc \
 		flow/report_timing.tcl $(BUILD)/cts.odb,STAGE=cts MODE=func $(OPENROAD) flow/report_timing.tcl)
 	$(call stage,cts_shift,$(BUILD)/reports/cts_shift.txt,$(FLOW_LIB) $(FLOW_SDC) constraints/shift.sdc \

@@ -29,11 +29,19 @@ set wide_net_loads 200
 set wide_net_fanout 24
 set dont_use_cells {*__probe_* *__probec_* *__lpflow_* *__edf* *__sedf* *__dlclkp* *__dly* *__clkdlybuf*}
 
-# clock trees
-set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_cluster_size 20
-set cts_cluster_diameter 60
+# clock trees: controller output, name prefix, largest fanout at each level from the leaves up
+# (leaves, mids, taps, roots); see flow/clock_tree.tcl
+set clock_tree_levels {
+    u_occ_rd.u_clock_mux.u_out_nand/Y  ctree_rd   {28 4 3 2}
+    u_occ_wr.u_clock_mux.u_out_nand/Y  ctree_wr   {28 4}
+    u_reg_clock_mux.u_out_nand/Y       ctree_reg  {28 4}
+}
+# an inner buffer stands this share of the way from its parent to the centre of its children
+set clock_tree_share 0.5
+# a clock gate stands in for a leaf buffer (1) or hangs on a leaf like a register (0)
+set clock_tree_gate_depth 1
+# skew balance: level and margin in ns for each pass
+set clock_tree_balance {2 0.4 1 0.3 1 0.3}
 
 # timing repair
 set setup_margin 0.05

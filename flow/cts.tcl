@@ -6,17 +6,36 @@ set_routing_layers -signal met1-$max_signal_layer -clock met3-$max_signal_layer
 set_dont_use [get_lib_cells [lmap pattern $dont_use_cells {string cat */ $pattern}]]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# trees below the controllers; the controller cells stay where the floorplan fixed them
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -apply_ndr none
+# trees as the floorplan plans them: buffered trunks from the pins to the controllers, and
+# below each controller a tree with every sink at one depth (flow/clock_tree.tcl)
+source flow/clock_tree.tcl
+set block [ord::get_db_block]
+proc pin_of {name} {
+    lassign [split $name /] inst pin
+    return [[[ord::get_db_block] findInst $inst] findITerm $pin]
+}
+ctree_port clk_rd
+ctree_port clk_wr
+ctree_port clk_reg
+# scan_clk comes down the centre column; the clk_wr controller's branch gets a repeater at
+# the foot of the column, beside the clk_rd controller
+lassign [ctree_xy [pin_of u_occ_rd.u_clock_mux.u_clk1_nand/A]] foot_x foot_y
+ctree_port scan_clk {u_occ_wr.u_clock_mux.u_clk1_nand/A} [list [expr {$foot_x + 20}] [expr {$foot_y - 10}]]
+foreach {driver prefix levels} $clock_tree_levels {
+    ctree_build [pin_of $driver] $prefix $levels
+}
+puts "clock_tree: $ctree_count buffers"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+check_placement -verbose
 
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 estimate_parasitics -placement
+foreach {driver prefix levels} $clock_tree_levels {
+    ctree_balance $prefix $clock_tree_balance
+}
 report_clock_skew > $reports/cts_skew_before_repair.txt
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 # delay cells serve hold repair only; synthesis and setup repair leave them out

@@ -30,23 +30,6 @@ foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.15 met4 0.15} {
 }
 global_route -start_incremental
 
-# the scan ports were stitched after the port buffers were placed, so they get theirs here
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![string match *__buf_* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
-    }
-    if {!$bare || ![string match scan_* [$bterm getName]]} continue
-    set box [$bterm getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 \
-        -buffer_name [regsub -all {[][]} [$bterm getName] _]buffer \
-        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    puts "eco: buffer at port [$bterm getName]"
-}
-
 # long clock leaf wires that break the clock slew limit get buffers
 repair_clock_nets
 repair_design -slew_margin 10 -cap_margin 10

@@ -25,4 +25,27 @@ foreach net [wide_nets $wide_net_loads] {
 connect_supplies
 
 source flow/scan_stitch.tcl
+
+# ports that the stitch added, and inputs under case analysis, which buffer_ports skips,
+# get a buffer at the pin; clock ports get theirs with the clock trees
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    if {[$bterm getName] in {clk_rd clk_wr clk_reg scan_clk}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match *__buf_* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    set loads [llength [$net getITerms]]
+    if {$loads == 0 || (!$bare && $loads == 1)} continue
+    set box [$bterm getBBox]
+    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -buffer_name [regsub -all {[][]} [$bterm getName] _]_port_buffer \
+        -net_name [regsub -all {[][]} [$bterm getName] _]_port_net \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    puts "place_global: buffer at port [$bterm getName]"
+}
+connect_supplies
 save_stage place_global
