@@ -172,19 +172,32 @@ proc ctree_build {driver prefix levels} {
     }
     puts "clock_tree: $prefix [llength $sinks] sinks, [llength $gates] clock gates, [llength $preformed] macro leaves"
 
-    set items $sinks
+    # pools are bisected each on its own; fixed groups are kept whole. A macro's clk1 and its
+    # capture flops fill leaves of their own, under one mid of their own; clock gates get
+    # mids of their own, so that an early gated branch can be slowed alone
     set depth [llength $levels]
+    set pools [list $sinks]
+    set fixed [dict create]
+    set index 0
+    foreach group $preformed {
+        dict set fixed macro[incr index] [ctree_bisect $group [lindex $levels 0]]
+    }
     for {set level 0} {$level < $depth} {incr level} {
         set max [lindex $levels $level]
-        set groups [ctree_bisect $items $max]
-        if {$level == 0} {
-            # a macro's clk1 and its capture flops stay on one leaf, however many they are
-            foreach group $preformed { lappend groups $group }
+        set groups {}
+        foreach pool $pools {
+            if {[llength $pool]} {
+                foreach group [ctree_bisect $pool $max] { lappend groups [list "" $group] }
+            }
         }
-        set items {}
+        dict for {tag tagged} $fixed {
+            foreach group $tagged { lappend groups [list $tag $group] }
+        }
+        set regular {}
+        set next_fixed [dict create]
         set index 0
-        foreach group $groups {
-            if {![llength $group]} continue
+        foreach entry $groups {
+            lassign $entry tag group
             if {$level == $depth - 1} {
                 lassign [list $driver_x $driver_y] x y
             } else {
@@ -199,11 +212,22 @@ proc ctree_build {driver prefix levels} {
             }
             set input [$inst findITerm A]
             $input connect $net
-            lappend items [list $input {*}[ctree_xy $output]]
+            set item [list $input {*}[ctree_xy $output]]
+            if {$tag ne "" && $level == 0} {
+                dict lappend next_fixed $tag $item
+            } else {
+                lappend regular $item
+            }
             incr index
         }
         puts "clock_tree: $prefix level $level, $index buffers"
-        if {$level == 0} { lappend items {*}$gates }
+        if {$level == 0} {
+            set pools [list $regular $gates]
+            set fixed [dict map {tag items} $next_fixed { list $items }]
+        } else {
+            set pools [list $regular]
+            set fixed [dict create]
+        }
     }
 
     # the levels between the leaves and the roots stand part of the way from their parent to
@@ -256,10 +280,10 @@ proc ctree_port {port {far {}} {far_xy {}}} {
     puts "clock_tree: $port buffered at its pin ([llength $loads] loads)"
 }
 
-# Skew: an early branch gets a weaker buffer, from the taps down, one step a pass, until its
-# latest sink is within the margin of the domain's latest. Arrivals are the latest over the
-# loaded corners, from the placement estimate, after the constraints are read.
-set ctree_ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+# Skew: an early branch gets one more buffer ahead of it, from the roots down, until its latest
+# sink is within the margin of the domain's latest. Arrivals are the latest over the loaded
+# corners, from the placement estimate, after the constraints are read.
+set ctree_delay_master sky130_fd_sc_hd__clkbuf_8
 
 proc ctree_arrival {iterm} {
     set pin [sta::get_port_pin_error "pin" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -299,23 +323,38 @@ proc ctree_latest {prefix} {
 }
 
 proc ctree_balance {prefix margins} {
-    global ctree_ladder
+    global ctree_master ctree_delay_master ctree_parent ctree_levels
+    set pass 0
     foreach {level margin} $margins {
         set latest [ctree_latest $prefix]
         set worst [tcl::mathfunc::max {*}[dict values $latest]]
-        set weakened 0
+        set delayed 0
+        incr pass
         foreach inst [ctree_level $prefix $level] {
             set name [$inst getName]
             if {![dict exists $latest $name] || $worst - [dict get $latest $name] <= $margin} continue
-            set step [lsearch $ctree_ladder [[$inst getMaster] getName]]
-            if {$step < 0 || $step == [llength $ctree_ladder] - 1} continue
-            replace_cell [$inst getName] [lindex $ctree_ladder [expr {$step + 1}]]
-            incr weakened
+            lassign [$inst getLocation] x y
+            set dbu [ctree_dbu]
+            set saved $ctree_master
+            set ctree_master $ctree_delay_master
+            set delay [ctree_buffer ${name}_delay$pass [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            set ctree_master $saved
+            set input [$inst findITerm A]
+            [$delay findITerm A] connect [$input getNet]
+            ctree_move $input [[$delay findITerm X] getNet]
+            if {[dict exists $ctree_parent $name]} {
+                dict set ctree_parent [$delay getName] [dict get $ctree_parent $name]
+            }
+            dict set ctree_parent $name $delay
+            incr delayed
         }
-        # the resized cells' parasitics are estimated again before the next arrivals are read
-        estimate_parasitics -placement
-        puts [format "clock_tree: %s latest %.3f ns, %d level %d buffers weakened (margin %.2f ns)" \
-            $prefix $worst $weakened $level $margin]
+        if {$delayed} {
+            set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+            detailed_placement
+            estimate_parasitics -placement
+        }
+        puts [format "clock_tree: %s latest %.3f ns, %d level %d buffers delayed (margin %.2f ns)" \
+            $prefix $worst $delayed $level $margin]
     }
     set latest [ctree_latest $prefix]
     set times [lmap inst [ctree_level $prefix 0] { dict get $latest [$inst getName] }]

@@ -40,8 +40,8 @@ set clock_tree_levels {
 set clock_tree_share 0.5
 # a clock gate stands in for a leaf buffer (1) or hangs on a leaf like a register (0)
 set clock_tree_gate_depth 1
-# skew balance: level and margin in ns for each pass
-set clock_tree_balance {2 0.4 1 0.3 1 0.3}
+# skew balance: for each pass, the level whose early branches get a buffer more, and the margin in ns
+set clock_tree_balance {3 0.35 2 0.35 1 0.35}
 
 # timing repair
 set setup_margin 0.05
