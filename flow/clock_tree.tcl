@@ -9,8 +9,8 @@
 # macro row, and the taps' nets climb the side channels to the macros.
 #
 # Every sink of a domain sits at the same depth. A clock gate counts as a leaf buffer, so that
-# the registers behind it sit at leaf depth too (clock_tree_gate_depth 1); or it hangs on a leaf
-# like a register (clock_tree_gate_depth 0), and its registers sit one gate deeper. Each macro's clk1 shares one leaf with its
+# the registers behind it sit at leaf depth too; a gate whose registers lie wide apart drives them
+# through a buffer and stands at the depth of a mid. Each macro's clk1 shares one leaf with its
 # capture flops, the first registers after its read data (R1).
 
 set ctree_master sky130_fd_sc_hd__clkbuf_16
@@ -30,18 +30,20 @@ proc ctree_xy {iterm} {
 }
 
 # equal-count groups of at most $max items ({key x y ...}), split at the median of the wider side
-proc ctree_bisect {items max} {
+# (and, where span is given, of at most that width plus height in um)
+proc ctree_bisect {items max {span 0}} {
     set count [llength $items]
-    if {$count <= $max} { return [list $items] }
-    set groups [expr {($count + $max - 1) / $max}]
-    set left [expr {int(round($count * ($groups / 2) / double($groups)))}]
+    if {!$count} { return {} }
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $max && ($span == 0 || $width + $height <= $span || $count == 1)} { return [list $items] }
+    set groups [expr {max(2, ($count + $max - 1) / $max)}]
+    set left [expr {int(round($count * ($groups / 2) / double($groups)))}]
     set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
-    return [concat [ctree_bisect [lrange $sorted 0 [expr {$left - 1}]] $max] \
-        [ctree_bisect [lrange $sorted $left end] $max]]
+    return [concat [ctree_bisect [lrange $sorted 0 [expr {$left - 1}]] $max $span] \
+        [ctree_bisect [lrange $sorted $left end] $max $span]]
 }
 
 proc ctree_centre {items} {
@@ -160,17 +162,41 @@ proc ctree_build {driver prefix levels} {
         lappend preformed $group
     }
     set gates {}
+    set deep_gates {}
     set sinks {}
+    set index 0
     foreach iterm [$net getITerms] {
         if {$iterm eq $driver || [dict exists $taken $iterm]} continue
         set item [list $iterm {*}[ctree_xy $iterm]]
-        if {$::clock_tree_gate_depth == 1 && [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
-            lappend gates $item
-        } else {
+        set inst [$iterm getInst]
+        if {![string match *dlclkp* [[$inst getMaster] getName]]} {
             lappend sinks $item
+            continue
         }
+        # a gate whose registers lie wide apart drives them through a buffer at their centre,
+        # and then stands one level higher, at the depth of a mid
+        set gated [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            list $load {*}[ctree_xy $load]
+        }]
+        set spread [concat $gated [list [list [$inst findITerm GCLK] {*}[ctree_xy [$inst findITerm GCLK]]]]]
+        if {[llength [ctree_bisect $spread [llength $spread] $::clock_tree_gate_span]] == 1} {
+            lappend gates $item
+            continue
+        }
+        lassign [ctree_centre $gated] x y
+        set buffer [ctree_buffer ${prefix}_G_[incr index] $x $y]
+        dict lappend ctree_levels $prefix/0 $buffer
+        foreach load $gated {
+            ctree_move [lindex $load 0] [[$buffer findITerm X] getNet]
+            dict set ctree_parent [[[lindex $load 0] getInst] getName] $buffer
+        }
+        [$buffer findITerm A] connect [[$inst findITerm GCLK] getNet]
+        dict set ctree_parent [$buffer getName] $inst
+        lappend deep_gates $item
     }
-    puts "clock_tree: $prefix [llength $sinks] sinks, [llength $gates] clock gates, [llength $preformed] macro leaves"
+    puts "clock_tree: $prefix [llength $sinks] sinks, [llength $gates] clock gates,\
+        [llength $deep_gates] clock gates with a buffer, [llength $preformed] macro leaves"
 
     # pools are bisected each on its own; fixed groups are kept whole. A macro's clk1 and its
     # capture flops fill leaves of their own, under one mid of their own; clock gates get
@@ -180,15 +206,14 @@ proc ctree_build {driver prefix levels} {
     set fixed [dict create]
     set index 0
     foreach group $preformed {
-        dict set fixed macro[incr index] [ctree_bisect $group [lindex $levels 0]]
+        dict set fixed macro[incr index] [ctree_bisect $group [lindex $levels 0] $::clock_tree_leaf_span]
     }
     for {set level 0} {$level < $depth} {incr level} {
         set max [lindex $levels $level]
         set groups {}
+        set span [expr {$level == 0 ? $::clock_tree_leaf_span : 0}]
         foreach pool $pools {
-            if {[llength $pool]} {
-                foreach group [ctree_bisect $pool $max] { lappend groups [list "" $group] }
-            }
+            foreach group [ctree_bisect $pool $max $span] { lappend groups [list "" $group] }
         }
         dict for {tag tagged} $fixed {
             foreach group $tagged { lappend groups [list $tag $group] }
@@ -224,6 +249,9 @@ proc ctree_build {driver prefix levels} {
         if {$level == 0} {
             set pools [list $regular $gates]
             set fixed [dict map {tag items} $next_fixed { list $items }]
+        } elseif {$level == 1} {
+            set pools [list $regular $deep_gates]
+            set fixed [dict create]
         } else {
             set pools [list $regular]
             set fixed [dict create]

@@ -32,14 +32,16 @@ set dont_use_cells {*__probe_* *__probec_* *__lpflow_* *__edf* *__sedf* *__dlclk
 # clock trees: controller output, name prefix, largest fanout at each level from the leaves up
 # (leaves, mids, taps, roots); see flow/clock_tree.tcl
 set clock_tree_levels {
-    u_occ_rd.u_clock_mux.u_out_nand/Y  ctree_rd   {28 4 3 2}
-    u_occ_wr.u_clock_mux.u_out_nand/Y  ctree_wr   {28 4}
-    u_reg_clock_mux.u_out_nand/Y       ctree_reg  {28 4}
+    u_occ_rd.u_clock_mux.u_out_nand/Y  ctree_rd   {24 4 4 3}
+    u_occ_wr.u_clock_mux.u_out_nand/Y  ctree_wr   {24 4}
+    u_reg_clock_mux.u_out_nand/Y       ctree_reg  {24 4}
 }
 # an inner buffer stands this share of the way from its parent to the centre of its children
 set clock_tree_share 0.5
-# a clock gate stands in for a leaf buffer (1) or hangs on a leaf like a register (0)
-set clock_tree_gate_depth 1
+# width plus height in um of a leaf's sinks, and of a clock gate's registers without a buffer;
+# both keep the clock pin slew at tt under the specification's 150 ps on the placement estimate
+set clock_tree_leaf_span 200
+set clock_tree_gate_span 120
 # skew balance: for each pass, the level whose early branches get a buffer more, and the margin in ns
 set clock_tree_balance {3 0.35 2 0.35 1 0.35}
 
