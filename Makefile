@@ -24,6 +24,10 @@ FLOW_SDC := constraints/flow.sdc constraints/environment.sdc constraints/fast_po
 MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 
 # stage name, its output, its inputs, its command: the stamp holds the hash of the inputs and the command
+# parasitics of a routed stage at the slow and the fast corner, each in a session of its own
+extract = rm -f $(BUILD)/$(1)_*.spef && STAGE=$(1) CORNER=ss_100C_1v60 $(OPENROAD) flow/extract.tcl \
+	&& STAGE=$(1) CORNER=ff_n40C_1v95 $(OPENROAD) flow/extract.tcl
+
 define stage
 	@mkdir -p $(BUILD)/stamps $(BUILD)/logs
 	@hash=$$( (md5sum $(3); echo '$(4)') | md5sum | cut -d' ' -f1 ); \
@@ -96,12 +100,12 @@ route: route_global
 # repair of the last electrical and timing misses on the routed database, on parasitics
 # extracted before and after
 eco: route
-	$(call stage,extract_final,$(BUILD)/final.spef,$(FLOW_LIB) $(FLOW_SDC) flow/extract.tcl $(BUILD)/final.odb,\
-		STAGE=final $(OPENROAD) flow/extract.tcl)
-	$(call stage,eco,$(BUILD)/eco.odb,$(FLOW_LIB) $(FLOW_SDC) flow/eco.tcl $(BUILD)/final.odb $(BUILD)/final.spef,\
-		$(OPENROAD) flow/eco.tcl)
-	$(call stage,extract_eco,$(BUILD)/eco.spef,$(FLOW_LIB) $(FLOW_SDC) flow/extract.tcl $(BUILD)/eco.odb,\
-		STAGE=eco $(OPENROAD) flow/extract.tcl)
+	$(call stage,extract_final,$(BUILD)/final_ff_n40C_1v95.spef,$(FLOW_LIB) $(FLOW_SDC) flow/extract.tcl $(BUILD)/final.odb,\
+		$(call extract,final))
+	$(call stage,eco,$(BUILD)/eco.odb,$(FLOW_LIB) $(FLOW_SDC) flow/eco.tcl $(BUILD)/final.odb \
+		$(BUILD)/final_ss_100C_1v60.spef $(BUILD)/final_ff_n40C_1v95.spef,$(OPENROAD) flow/eco.tcl)
+	$(call stage,extract_eco,$(BUILD)/eco_ff_n40C_1v95.spef,$(FLOW_LIB) $(FLOW_SDC) flow/extract.tcl $(BUILD)/eco.odb,\
+		$(call extract,eco))
 	@cat $(BUILD)/reports/final_extracted.txt $(BUILD)/reports/eco_extracted.txt
 
 gds: eco

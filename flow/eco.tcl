@@ -7,9 +7,10 @@ set_routing_layers -signal met1-$max_signal_layer -clock met3-$max_signal_layer
 set_dont_use [get_lib_cells [lmap pattern $dont_use_cells {string cat */ $pattern}]]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# parasitics extracted from the routed database in a session of its own
+# parasitics extracted from the routed database, each corner in a session of its own, with the
+# kit's rules for that corner
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-    read_spef -corner $corner $build/final.spef
+    read_spef -corner $corner $build/final_$corner.spef
 }
 
 # cells and connections before the repairs, to find the nets that must be routed again
@@ -33,11 +34,10 @@ global_route -start_incremental
 # long clock leaf wires that break the clock slew limit get buffers
 repair_clock_nets
 repair_design -slew_margin 10 -cap_margin 10
-# the nominal extraction reads faster than sign-off's slow corner, so setup and hold
-# are repaired with wider margins than in the earlier stages
-repair_timing -setup -repair_tns 100 -setup_margin 0.3
+# the repairs move wires that are then routed again, so setup and hold keep a margin
+repair_timing -setup -repair_tns 100 -setup_margin 0.15
 unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd1_1 */sky130_fd_sc_hd__dlygate4sd3_1}]
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 2
 
 # only new and resized cells are legalized; the others keep their places and their pin access
 set locked {}
