@@ -25,8 +25,8 @@ MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 
 # stage name, its output, its inputs, its command: the stamp holds the hash of the inputs and the command
 # parasitics of a routed stage at the slow and the fast corner, each in a session of its own
-extract = rm -f $(BUILD)/$(1)_*.spef && STAGE=$(1) CORNER=ss_100C_1v60 $(OPENROAD) flow/extract.tcl \
-	&& STAGE=$(1) CORNER=ff_n40C_1v95 $(OPENROAD) flow/extract.tcl
+extract = { rm -f $(BUILD)/$(1)_*.spef && STAGE=$(1) CORNER=ss_100C_1v60 $(OPENROAD) flow/extract.tcl \
+	&& STAGE=$(1) CORNER=ff_n40C_1v95 $(OPENROAD) flow/extract.tcl; }
 
 define stage
 	@mkdir -p $(BUILD)/stamps $(BUILD)/logs

@@ -85,7 +85,8 @@ proc ctree_legal_point {x y} {
     return [list $x $y]
 }
 
-# a clock buffer at a point, its output on a new clock net of the same name
+# a clock buffer at a point, its output on a new clock net named after it (a net may not share
+# an instance's name: Verilog has one name space for both, and the parasitics lose such nets)
 proc ctree_buffer {name x y} {
     global ctree_master ctree_count
     set block [ord::get_db_block]
@@ -94,7 +95,7 @@ proc ctree_buffer {name x y} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $ctree_master] $name]
     $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     incr ctree_count

@@ -41,7 +41,7 @@ set clock_tree_share 0.5
 # width plus height in um of a leaf's sinks, and of a clock gate's registers without a buffer;
 # both keep the clock pin slew at tt under the specification's 150 ps on the placement estimate
 set clock_tree_leaf_span 200
-set clock_tree_gate_span 120
+set clock_tree_gate_span 80
 # skew balance: for each pass, the level whose early branches get a buffer more, and the margin in ns
 set clock_tree_balance {3 0.35 2 0.35 1 0.35}
 
