@@ -45,6 +45,8 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $placed_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
     if {[lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} continue
+    # tie cells keep their padding only if the legalizer may move them
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
