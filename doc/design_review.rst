@@ -17,7 +17,7 @@ Serious findings
    * - R1
      - The macro drives ``dout1`` invalid about 1 ns after each rising ``clk1`` edge, and its Liberty view states only a falling-edge arc. A capture flop clocked 0.3 ns late on another branch samples precharge data, and static timing still shows half a cycle of hold margin.
      - Each bank's capture flops share the macro's clock leaf; an own check bounds their clock arrival against ``clk1`` at every corner.
-     - The behavioural macro model drives read data to X 1 ns after the rising edge, so the bench fails on a late capture in simulation. The arrival check (``scripts/check_bank_clock.tcl``, bound of 0.10 ns either way) runs on the routed database and fails on the first full pass: capture flops arrive up to 0.42 ns before ``clk1`` at ss in the upper east bank. Open.
+     - The behavioural macro model drives read data to X 1 ns after the rising edge, so the bench fails on a late capture in simulation. The arrival check (``scripts/check_bank_clock.tcl``, bound of 0.10 ns either way) runs on the routed database. It failed on the first full pass (up to 0.42 ns early in the upper east bank at ss), when the tool built the tree. With the flow's own tree, in which each macro's ``clk1`` and its capture flops fill leaves of their own under one mid, it passes in every bank at every corner on the routed database of the flow of commit e756646: between 0.044 ns before and 0.056 ns after ``clk1`` at ss (``runs/clock-trees.rst``).
    * - R2
      - Two rules for clearing the banks: with four passes, clearing before each read pass erases three quarters of the data.
      - One rule: the banks are cleared once per iteration, before its first read pass.
@@ -45,7 +45,7 @@ Serious findings
    * - R8
      - Clock insertion over 3.5 ns at ss: the controller is two cells of about 1.0 ns, the tree reaches about 2 mm round the macros, and a south controller gives ``scan_clk`` a 1.7 mm trunk in shift.
      - Clock pins at the middle of the south edge, the ``clk_rd`` controller at the foot of the centre column, a fast gate and a NAND-built mux, a designed spine with planned levels, and a budget by segment and mode.
-     - Insertion and skew script for each domain, mode and corner (``scripts/clock_report.sh``). The first full pass misses it: 5.90 ns and 1.47 ns skew in ``clk_rd_occ`` at ss in func, because the tree was built by the tool and not as planned. Open.
+     - Insertion and skew script for each domain, mode and corner (``scripts/clock_report.sh``). The first full pass missed it (5.90 ns and 1.47 ns skew in ``clk_rd_occ`` at ss in func) with the tool's tree. The flow's own tree (trunks from the pins, roots at the controller along the band, taps and mids climbing the channels, every sink at one depth) passes every domain, mode and corner on the routed database of the flow of commit e756646, with placement parasitics: ``clk_rd_occ`` 3.41 ns and 0.54 ns at ss in func, 3.33 ns in shift (``runs/clock-trees.rst``).
    * - R9
      - Two macro pairs, a 300 um centre column and the edge channels need 2,826 um against an outline of 2,827 to 2,840 um, so the arrangement fits by chance.
      - The centre column is at least 200 um and takes the remaining width, so the arrangement needs 2.73 mm.
@@ -81,7 +81,7 @@ Serious findings
    * - S5
      - In R0 and MX the west 512x32's ``clk0`` faces the west edge channel; the upper one is 1.9 to 2.3 mm from the controller, which makes 3.58 to 3.80 ns of insertion against 3.5 ns.
      - The west macros are mirrored left to right, so ``clk0`` faces the pair's inner channel (about 1.6 mm).
-     - The floorplan check (orientation) and the pin distances printed at floorplan: the worst macro clock pin is now 1.84 mm from the controller, against 2.24 mm in the plan's orientations and the 1.6 mm assumed. The insertion script on the routed design gives 5.90 ns at ss, so the budget is missed by more than this case explains. Open.
+     - The floorplan check (orientation) and the pin distances printed at floorplan: the worst macro clock pin is now 1.84 mm from the controller, against 2.24 mm in the plan's orientations and the 1.6 mm assumed. With the flow's own tree the insertion script gives 3.41 ns at ss in func on the routed database of the flow of commit e756646, within 3.5 ns, though the pin is farther than the 1.6 mm assumed.
 
 Minor findings
 --------------

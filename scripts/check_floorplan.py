@@ -315,6 +315,19 @@ def driven_from(iterm, net):
     return False
 
 
+def reaches_net(net, target, depth=4):
+    """Whether net is target, or drives it through a chain of buffers (port and repair buffers)."""
+    if net is None:
+        return False
+    if net == target:
+        return True
+    if depth == 0:
+        return False
+    return any(load.isInputSignal() and PASS_THROUGH.search(load.getInst().getMaster().getName())
+               and "inv" not in load.getInst().getMaster().getName()
+               and reaches_net(output_net(load.getInst()), target, depth - 1) for load in net.getITerms())
+
+
 def scan_loads(net, out_net, enable):
     """Next scan flop (SCD) or scan_out gate on a net, seen through buffers."""
     found = []
@@ -333,9 +346,7 @@ def scan_loads(net, out_net, enable):
                 elif master.startswith("sky130_fd_sc_hd__and2") and out_net is not None:
                     output = output_net(cell)
                     other = cell.findITerm("A" if pin == "B" else "B")
-                    reaches = output is not None and (output == out_net or any(
-                        PASS_THROUGH.search(load.getInst().getMaster().getName())
-                        and output_net(load.getInst()) == out_net for load in output.getITerms()))
+                    reaches = reaches_net(output, out_net)
                     if reaches and other is not None and driven_from(other, enable):
                         found.append(("end", cell))
                 elif pin == "A" and PASS_THROUGH.search(master) and "inv" not in master:
