@@ -91,7 +91,7 @@ The flow's own extraction of the ECO database reads setup -0.504 ns at ss and ho
 - clock pin slew 151.81 ps at tt on the clk_rd controller's 4 flops;
 - 161 slew misses at ss (worst 2.10 ns behind the repair buffer ``wire1932``) and 4 capacitance misses, with ``dout1[23]`` of the bank 2 shift SRAM at 32.4 fF against 27.6 fF.
 
-Each stands in ``signoff/pending``. The sign-off run read the pending list of the first pass, so its report shows the hold items as failures; the list now names them. Against the first pass, setup improved from -0.690 to -0.504 ns, clock pin slew from 318 ps at 52 pins to 151.8 ps at 4, and the clock report and bank capture check moved from failing to passing; hold went from +0.020 to -0.152 ns.
+Each stands in ``signoff/pending``. The sign-off run read the pending list of the first pass, so its report shows the hold items as failures; the list now names them, and ``signoff run signoff/gumi_wpc.toml --only slack,clocks,electrical -j 6`` on the same database then reported all three groups open, with every miss listed. Against the first pass, setup improved from -0.690 to -0.504 ns, clock pin slew from 318 ps at 52 pins to 151.8 ps at 4, and the clock report and bank capture check moved from failing to passing; hold went from +0.020 to -0.152 ns.
 
 .. image:: images/clock-trees-eco.png
    :width: 600
