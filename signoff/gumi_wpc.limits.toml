@@ -93,3 +93,9 @@ min = 360
 [[goal]]
 figure = "bench_phase_loop_cycles"
 max = 4
+
+# outline at RTL freeze: synthesized cells and macros at 46% starting utilization,
+# core 2744.8 x 1713.6 um (1.6:1) inside a 10 um die margin
+[[goal]]
+figure = "die_area_um2"
+max = 4800000
