@@ -91,7 +91,9 @@ cts: place
 route_global: cts
 	$(call stage,route_global,$(BUILD)/route_global.odb,$(FLOW_LIB) $(FLOW_SDC) flow/route_global.tcl $(BUILD)/cts.odb,\
 		$(OPENROAD) flow/route_global.tcl)
-	@cat $(BUILD)/reports/route_global_timing.txt
+	$(call stage,paths_route_global,$(BUILD)/reports/route_global_func_path_units.txt,$(FLOW_LIB) $(FLOW_SDC) \
+		constraints/func.sdc flow/report_paths.tcl $(BUILD)/route_global.odb,STAGE=route_global $(OPENROAD) flow/report_paths.tcl)
+	@cat $(BUILD)/reports/route_global_timing.txt $(BUILD)/reports/route_global_func_path_units.txt
 
 route: route_global
 	$(call stage,route,$(BUILD)/final.odb,$(FLOW_LIB) $(FLOW_SDC) flow/route.tcl $(BUILD)/route_global.odb,\
@@ -102,6 +104,8 @@ route: route_global
 eco: route
 	$(call stage,extract_final,$(BUILD)/final_ff_n40C_1v95.spef,$(FLOW_LIB) $(FLOW_SDC) flow/extract.tcl $(BUILD)/final.odb,\
 		$(call extract,final))
+	$(call stage,paths_final,$(BUILD)/reports/final_func_path_units.txt,$(FLOW_LIB) $(FLOW_SDC) constraints/func.sdc \
+		flow/report_paths.tcl $(BUILD)/final_ss_100C_1v60.spef,STAGE=final $(OPENROAD) flow/report_paths.tcl)
 	$(call stage,eco,$(BUILD)/eco.odb,$(FLOW_LIB) $(FLOW_SDC) flow/eco.tcl $(BUILD)/final.odb \
 		$(BUILD)/final_ss_100C_1v60.spef $(BUILD)/final_ff_n40C_1v95.spef,$(OPENROAD) flow/eco.tcl)
 	$(call stage,extract_eco,$(BUILD)/eco_ff_n40C_1v95.spef,$(FLOW_LIB) $(FLOW_SDC) flow/extract.tcl $(BUILD)/eco.odb,\
@@ -140,13 +144,15 @@ check-floorplan:
 		| tee $(BUILD)/logs/check_floorplan.log
 	@grep -q '^FLOORPLAN CHECK PASS' $(BUILD)/logs/check_floorplan.log
 
-# the check must fail on a macro turned the wrong way with a pin moved to the wrong side, and on wrong settings
+# the check must fail on a macro turned the wrong way, a pin moved to the wrong side and a capture flop moved
+# away from its pin, and on wrong settings
 check-floorplan-bad: place_global
 	@mkdir -p $(BUILD)/tests
 	$(OPENROAD) tests/flow/damage_floorplan.tcl > $(BUILD)/logs/damage_floorplan.log 2>&1
 	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --db $(BUILD)/tests/damaged.odb > $(BUILD)/tests/damaged.txt 2>&1; \
 		then echo "check-floorplan-bad: check passed a damaged floorplan"; exit 1; fi
 	@grep -q '^FAIL  macro orientation' $(BUILD)/tests/damaged.txt && grep -q '^FAIL  south pins' $(BUILD)/tests/damaged.txt \
+		&& grep -q '^FAIL  capture flop within 100 um' $(BUILD)/tests/damaged.txt \
 		|| { cat $(BUILD)/tests/damaged.txt; echo "check-floorplan-bad: damage not reported"; exit 1; }
 	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --db $(BUILD)/place_global.odb --config tests/flow/bad_config.tcl \
 		> $(BUILD)/tests/bad_config.txt 2>&1; then echo "check-floorplan-bad: check passed bad settings"; exit 1; fi
@@ -164,7 +170,7 @@ SIGNOFF_CONFIG := signoff/gumi_wpc.toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: cases model-test check-occ check-sram-model check-locator check-reset-x check-scan-shift check-clocks check-clocks-bad
-.PHONY: bench mutants early tests ci ci-scan-shift signoff signoff-run own-checks
+.PHONY: bench mutants early tests ci ci-scan-shift signoff signoff-run own-checks check-macro-inputs check-macro-inputs-bad
 
 cases:
 	$(PYTHON) model/gen_cases.py --subphases $(SUBPHASES)
@@ -199,13 +205,36 @@ mutants:
 early: place_global
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place_global.odb --out build/signoff/early
 
-# insertion and skew for each domain, mode and corner, and the bank capture clocks against clk1
+# insertion and skew for each domain, mode and corner, and the bank capture clocks against clk1,
+# on the parasitics extracted at each corner (CLOCK_SPEF_PREFIX_CORNER.spef)
 CLOCK_DB ?= $(BUILD)/eco.odb
+CLOCK_SPEF_PREFIX ?= $(BUILD)/eco
 check-clocks:
-	bash scripts/clock_report.sh good $(CLOCK_DB)
+	SPEF_PREFIX=$(CLOCK_SPEF_PREFIX) bash scripts/clock_report.sh good $(CLOCK_DB)
 
 check-clocks-bad:
-	bash scripts/clock_report.sh bad $(CLOCK_DB)
+	SPEF_PREFIX=$(CLOCK_SPEF_PREFIX) bash scripts/clock_report.sh bad $(CLOCK_DB)
+
+# transition at every macro data, address, mask and select pin, each corner on its extracted parasitics;
+# the bad input makes the driver of one pin a delay cell
+MACRO_DB ?= $(BUILD)/eco.odb
+MACRO_SPEF_PREFIX ?= $(BUILD)/eco
+check-macro-inputs:
+	@status=0; for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+		CORNER=$$corner CHECK_DB=$(MACRO_DB) SPEF=$(MACRO_SPEF_PREFIX)_$$corner.spef $(OPENROAD) scripts/check_macro_inputs.tcl \
+			> $(BUILD)/logs/macro_inputs_$$corner.log 2>&1; rc=$$?; \
+		grep -E '^(PASS|FAIL) macro_inputs' $(BUILD)/logs/macro_inputs_$$corner.log \
+			|| { echo "FAIL macro_inputs: $$corner did not run, log $(BUILD)/logs/macro_inputs_$$corner.log"; rc=1; }; \
+		[ $$rc = 0 ] || status=1; \
+	done; exit $$status
+
+check-macro-inputs-bad:
+	@if DAMAGE=u_bank_0.u_shift_sram.u_macro CORNER=ss_100C_1v60 CHECK_DB=$(MACRO_DB) SPEF=$(MACRO_SPEF_PREFIX)_ss_100C_1v60.spef \
+		$(OPENROAD) scripts/check_macro_inputs.tcl > $(BUILD)/logs/macro_inputs_bad.log 2>&1; \
+		then echo "check-macro-inputs-bad: a delay cell at a macro pin passed"; exit 1; fi
+	@grep -q '^FAIL macro_inputs: .* at u_bank_0.u_shift_sram.u_macro/addr1\[0\]' $(BUILD)/logs/macro_inputs_bad.log \
+		|| { tail -n 5 $(BUILD)/logs/macro_inputs_bad.log; echo "check-macro-inputs-bad: damage not reported"; exit 1; }
+	@echo "check-macro-inputs-bad: the delay cell at u_bank_0.u_shift_sram.u_macro/addr1[0] fails as expected"
 
 tests: model-test check-occ check-sram-model check-locator check-reset-x
 
@@ -227,6 +256,7 @@ signoff: gds
 own-checks:
 	@status=0; \
 	for target in tests "check-scan-shift SCAN_DB=$(BUILD)/eco.odb" "check-clocks CLOCK_DB=$(BUILD)/eco.odb" \
-		"check-clocks-bad CLOCK_DB=$(BUILD)/eco.odb" "check-floorplan CHECK_DB=$(BUILD)/eco.odb"; do \
+		"check-clocks-bad CLOCK_DB=$(BUILD)/eco.odb" "check-floorplan CHECK_DB=$(BUILD)/eco.odb" \
+		check-macro-inputs check-macro-inputs-bad; do \
 		$(MAKE) --no-print-directory $$target || { status=1; echo "own-checks: $$target failed"; }; \
 	done; exit $$status
