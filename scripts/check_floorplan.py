@@ -223,6 +223,58 @@ def check_macros(block, dbu, core, settings):
     item("macro orientation (read side to the middle channel, clk0 to the inner channel)", not wrong, "; ".join(wrong))
 
 
+def centre(box, dbu):
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def capture_flops(net, depth=4):
+    """Flops whose D pin a net reaches, through buffers."""
+    flops = []
+    for load in net.getITerms():
+        cell = load.getInst()
+        if load.getMTerm().getName() == "D":
+            flops.append(cell)
+        elif depth and load.isInputSignal() and PASS_THROUGH.search(cell.getMaster().getName()):
+            out = output_net(cell)
+            if out is not None:
+                flops += capture_flops(out, depth - 1)
+    return flops
+
+
+def check_macro_pins(block, dbu):
+    """Capture flops within 100 um of dout1 (R17), and each macro input driven from beside its pin."""
+    capture = []
+    inputs = []
+    for macro in (inst for inst in block.getInsts() if inst.getMaster().isBlock()):
+        for iterm in macro.getITerms():
+            net = iterm.getNet()
+            pin = iterm.getMTerm().getName()
+            if net is None or net.isSpecial() or pin.startswith("clk"):
+                continue
+            where = centre(iterm.getBBox(), dbu)
+            name = f"{macro.getName()}/{pin}"
+            if pin.startswith("dout1"):
+                flops = capture_flops(net)
+                far = max((distance(where, centre(flop.getBBox(), dbu)) for flop in flops), default=None)
+                capture.append((far, name))
+            elif iterm.isInputSignal():
+                source = driver(net)
+                if source is None or source.getInst().getMaster().getName().endswith("__conb_1"):
+                    continue
+                inputs.append((distance(where, centre(source.getInst().getBBox(), dbu)), name))
+    missing = [name for far, name in capture if far is None]
+    worst = max((item for item in capture if item[0] is not None), default=(0.0, "none"))
+    item("capture flop within 100 um of each dout1 pin", capture and not missing and worst[0] <= 100.0,
+         f"{len(capture)} pins, worst {worst[0]:.1f} um at {worst[1]}" + (f", no flop at {missing[0]}" if missing else ""))
+    worst = max(inputs, default=(0.0, "none"))
+    item("macro inputs driven within 40 um of the pin", inputs and worst[0] <= 40.0,
+         f"{len(inputs)} pins, worst {worst[0]:.1f} um at {worst[1]}")
+
+
 def check_pins(block, dbu, settings):
     die = box_um(block.getDieArea(), dbu)
     sides = {}
@@ -444,6 +496,7 @@ def main():
     core = check_outline(block, dbu, synth_area)
     check_macros(block, dbu, core, settings)
     check_pins(block, dbu, settings)
+    check_macro_pins(block, dbu)
     check_layers(block, settings)
     check_chains(block, args.chains, settings)
 

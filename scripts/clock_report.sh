@@ -21,6 +21,17 @@ if [[ ! -r $source_database ]] || ! command -v openroad > /dev/null; then
     echo "CLOCK REPORT FAIL"
     exit 1
 fi
+# extracted parasitics, one file a corner, when a prefix is given (PREFIX_CORNER.spef)
+spef_prefix=${SPEF_PREFIX:-}
+if [[ -n $spef_prefix ]]; then
+    for corner in $corners; do
+        if [[ ! -r ${spef_prefix}_$corner.spef ]]; then
+            echo "clock_report: cannot run (no parasitics ${spef_prefix}_$corner.spef)"
+            echo "CLOCK REPORT FAIL"
+            exit 1
+        fi
+    done
+fi
 rm -rf "$report_dir"
 mkdir -p "$report_dir/logs"
 start=$(date +%s)
@@ -62,6 +73,7 @@ fi
 # sessions: one mode and corner each, at most four at once
 run_session() {
     local name=$1 script=$2 mode=$3 corner=$4
+    if [[ -n $spef_prefix ]]; then export SPEF=${spef_prefix}_$corner.spef; fi
     MODE=$mode CORNER=$corner CLOCK_DB=$database REPORT_DIR=$report_dir \
         timeout "$session_limit" openroad -no_init -exit "$script" > "$report_dir/logs/$name.log" 2>&1
     echo $? > "$report_dir/logs/$name.rc"

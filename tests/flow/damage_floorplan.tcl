@@ -26,5 +26,18 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
 puts "damage: rd_valid moved to the north edge"
 
+# the capture flop of one read data bit moved 300 um along the middle channel
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach load [[[$inst findITerm dout1\[0\]] getNet] getITerms] {
+        if {[[$load getMTerm] getName] ne "D"} continue
+        set flop [$load getInst]
+        lassign [$flop getLocation] x y
+        $flop setLocation [expr {$x + 300 * $dbu}] $y
+        puts "damage: [$flop getName] moved 300 um from [$inst getName]/dout1\[0\]"
+    }
+    break
+}
+
 file mkdir $::env(BUILD_DIR)/tests
 write_db $::env(BUILD_DIR)/tests/damaged.odb
