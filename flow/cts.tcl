@@ -14,7 +14,21 @@ proc pin_of {name} {
     lassign [split $name /] inst pin
     return [[[ord::get_db_block] findInst $inst] findITerm $pin]
 }
-ctree_port clk_rd
+# the clk_rd controller's own registers take the clock from a repeater beside them, so that
+# their clock pin slew holds at the end of the trunk; the clock gate of the functional path
+# stays on the trunk, so the insertion delay of the trees does not grow
+set controller_registers {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [[[$block findBTerm clk_rd] getNet] getITerms] {
+    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend controller_registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [ctree_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set count [llength $controller_registers]
+ctree_port clk_rd $controller_registers [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 ctree_port clk_wr
 ctree_port clk_reg
 # scan_clk comes down the centre column; the clk_wr controller's branch gets a repeater at
