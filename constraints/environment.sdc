@@ -16,7 +16,10 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
-# slew limit; the SRAM inputs, whose 0.04 ns limit no cell meets, fall back to their library's 0.5 ns default
+# slew limit
 set_max_transition 1.0 [current_design]
+# the SRAM inputs, whose 0.04 ns limit no cell meets, are held to the specification's 0.12 ns by a
+# buffer at each pin; the timer takes no pins in set_max_transition, so the flow's copies of the
+# views carry that limit and an own check reads it
 
 source /opt/signoff/sdc.tcl

@@ -294,6 +294,10 @@ phase loop                                3 cycles, 4 allowed
 throughput                                4 bits a cycle at 90 MHz, 360 Mb/s
 insertion delay and skew                  3.5 ns from the pin through the controller, 0.6 ns within a domain, every mode and corner
 IR drop                                   3% per rail at the typical corner (54 mV)
+capture flop to ``dout1``                 within 100 um
+macro input transition                    0.12 ns at every corner, from a buffer within 40 um of the pin
 ========================================  ==================================================================
+
+The SRAM views give input timing for transitions up to 0.04 ns, which no kit cell delivers through a macro pin, so every address, data, mask and select pin is driven by a ``sky130_fd_sc_hd__buf_4`` placed in front of it. Its load is the pin's 6.9 fF and at most 40 um of wire, about 8 fF, or 15 fF in all. At ss, with 1.0 ns at its input (the block's transition limit), the buffer's Liberty tables give 0.108 ns rising and 0.083 ns falling into 15 fF, so the pins are held to 0.12 ns. Setup and hold at these pins still rest on the views' tables extrapolated from 0.04 ns to about 0.1 ns, and are estimates. The capture flop of each ``dout1`` bit is placed in front of its pin, so that the macro drives a short wire (design review R17).
 
 The cell count, the core outline and the measured figures are recorded with the run that made them, in the run records.
