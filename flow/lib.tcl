@@ -26,7 +26,10 @@ proc read_liberties {{loaded {}}} {
     }
 }
 
-# wire parasitics: platform layer values, 10% up at the slow corner and down at the fast one
+# wire parasitics: platform layer values, 10% up at the slow corner and down at the fast one;
+# the estimates' capacitance is also raised by 1.46, the ratio of extracted to estimated wire
+# capacitance over 2,071 nets of the routed block at ss and at ff, so that placed slack
+# predicts routed slack
 proc set_parasitics {} {
     set layers {
         li1  1.499e-04   7.176e-02
@@ -40,7 +43,7 @@ proc set_parasitics {} {
     foreach {corner scale} {ss_100C_1v60 1.1 tt_025C_1v80 1.0 ff_n40C_1v95 0.9} {
         if {[sta::find_scene $corner] eq "NULL"} continue
         foreach {layer capacitance resistance} $layers {
-            set_layer_rc -corner $corner -layer $layer -capacitance [expr {$capacitance * $scale}] \
+            set_layer_rc -corner $corner -layer $layer -capacitance [expr {$capacitance * $scale * 1.46}] \
                 -resistance [expr {$resistance * $scale}]
         }
         foreach {via resistance} $vias {

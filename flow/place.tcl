@@ -12,6 +12,9 @@ repair_design
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 
+# setup on ideal clocks, with wire capacitance as the routed block extracts it
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+
 # the fixed controller cells may have been resized, so they are legalized with the rest and fixed again
 set controllers {}
 foreach inst [[ord::get_db_block] getInsts] {
