@@ -111,6 +111,51 @@ eco: route
 gds: eco
 	$(call stage,gds,$(BUILD)/eco.gds,flow/gds.sh $(BUILD)/eco.def $(BUILD)/views/*.lef,bash flow/gds.sh)
 
+# hand-off views of the ECO database, from the routed files as they stand; no stage of the flow reruns
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift capture
+# the flow extracts no typical corner, so there is no tt view
+HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+.PHONY: handoff check-handoff check-handoff-bad
+
+handoff:
+	@mkdir -p $(HANDOFF)
+	$(call stage,handoff_layout,$(HANDOFF)/gumi_wpc.lef,$(FLOW_LIB) flow/handoff.tcl $(BUILD)/eco.odb $(BUILD)/eco.gds \
+		$(BUILD)/views/*.lef,\
+		$(OPENROAD) flow/handoff.tcl)
+	$(call stage,handoff_func,$(HANDOFF)/gumi_wpc_func.sdc,$(FLOW_LIB) $(FLOW_SDC) constraints/func.sdc flow/handoff_sdc.tcl \
+		$(BUILD)/eco.odb $(BUILD)/eco_*_*.spef,MODE=func $(OPENROAD) flow/handoff_sdc.tcl)
+	$(call stage,handoff_shift,$(HANDOFF)/gumi_wpc_shift.sdc,$(FLOW_LIB) $(FLOW_SDC) constraints/shift.sdc flow/handoff_sdc.tcl \
+		$(BUILD)/eco.odb $(BUILD)/eco_*_*.spef,MODE=shift $(OPENROAD) flow/handoff_sdc.tcl)
+	$(call stage,handoff_capture,$(HANDOFF)/gumi_wpc_capture.sdc,$(FLOW_LIB) $(FLOW_SDC) constraints/capture.sdc \
+		flow/handoff_sdc.tcl $(BUILD)/eco.odb $(BUILD)/eco_*_*.spef,MODE=capture $(OPENROAD) flow/handoff_sdc.tcl)
+	$(call stage,handoff_ss_100C_1v60,$(HANDOFF)/gumi_wpc_ss_100C_1v60.lib,$(FLOW_LIB) flow/handoff_model.tcl \
+		$(HANDOFF)/gumi_wpc_func.sdc $(BUILD)/eco.odb $(BUILD)/eco_ss_100C_1v60.spef,\
+		CORNER=ss_100C_1v60 $(OPENROAD) flow/handoff_model.tcl)
+	$(call stage,handoff_ff_n40C_1v95,$(HANDOFF)/gumi_wpc_ff_n40C_1v95.lib,$(FLOW_LIB) flow/handoff_model.tcl \
+		$(HANDOFF)/gumi_wpc_func.sdc $(BUILD)/eco.odb $(BUILD)/eco_ff_n40C_1v95.spef,\
+		CORNER=ff_n40C_1v95 $(OPENROAD) flow/handoff_model.tcl)
+	$(MAKE) --no-print-directory check-handoff
+
+check-handoff:
+	@mkdir -p $(BUILD)/logs
+	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF) --def $(BUILD)/eco.def --corners $(HANDOFF_CORNERS) \
+		--modes $(HANDOFF_MODES) | tee $(BUILD)/logs/check_handoff.log
+	@grep -q '^HANDOFF CHECK PASS' $(BUILD)/logs/check_handoff.log
+
+# the check must fail on views whose pins, size or clock arcs disagree, and on a missing file
+check-handoff-bad:
+	@rm -rf $(BUILD)/tests/handoff && mkdir -p $(BUILD)/tests
+	$(PYTHON) tests/flow/damage_handoff.py $(HANDOFF) $(BUILD)/tests/handoff
+	@if $(PYTHON) scripts/check_handoff.py --views $(BUILD)/tests/handoff --def $(BUILD)/eco.def --corners $(HANDOFF_CORNERS) \
+		--modes $(HANDOFF_MODES) > $(BUILD)/tests/handoff.txt 2>&1; then echo "check-handoff-bad: check passed damaged views"; exit 1; fi
+	@for fault in 'LEF size' 'directions of gumi_wpc.lef: reg_ack' 'pins of gumi_wpc_ff_n40C_1v95.lib' 'clk_wr arcs in gumi_wpc_ss_100C_1v60.lib' \
+		'file gumi_wpc_pg.v'; do \
+		grep -q "^FAIL  $$fault" $(BUILD)/tests/handoff.txt || { cat $(BUILD)/tests/handoff.txt; echo "check-handoff-bad: $$fault not reported"; exit 1; }; \
+	done
+	@echo "check-handoff-bad: every damaged view and the missing netlist fail as expected"
+
 # layout pictures of the placed and routed databases for the run records
 pictures:
 	STAGE=placed $(OPENROAD) flow/picture.tcl
