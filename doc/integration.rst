@@ -39,3 +39,34 @@ Physical
 The macros are four ``sky130_sram_2kbyte_1rw1r_32x512_8`` and four ``sky130_sram_1kbyte_1rw1r_32x256_8``. Signals use met1 to met4; met5 carries the supplies, and the SoC grid joins the block's met5 straps at their east and west ends. The outline, pin positions and figures are recorded with each run in the run records.
 
 Only a typical timing view exists for the SRAM macros, so every timing figure that involves them is an estimate, derated by 10%.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the block's views from the routed ECO database into ``build/gumi_wpc/handoff`` and then checks them against each other. It reads the routed files as they stand and does not run the flow again. The database is the best routed one and is not signed off, so the misses in the sign-off pending list hold for these views as well.
+
+==============  ===============================================  ====================================================================
+view            files                                            made from
+==============  ===============================================  ====================================================================
+layout          ``gumi_wpc.gds``                                 the GDS that the flow streams from the ECO database
+abstract        ``gumi_wpc.lef``                                 ``write_abstract_lef`` on the ECO database, with antenna areas added
+netlist         ``gumi_wpc.v``, ``gumi_wpc_pg.v``                ``write_verilog`` on the ECO database, the second with VDD and VSS
+timing          ``gumi_wpc_ss_100C_1v60.lib``,                   ``write_timing_model`` in func, one session for each corner,
+                ``gumi_wpc_ff_n40C_1v95.lib``                    on that corner's parasitics
+parasitics      ``gumi_wpc_ss_100C_1v60.spef``,                  the flow's extraction with the kit's maximum and minimum rules
+                ``gumi_wpc_ff_n40C_1v95.spef``
+constraints     ``gumi_wpc_func.sdc``, ``gumi_wpc_shift.sdc``,   each mode's constraints as OpenSTA writes them after reading them
+                ``gumi_wpc_capture.sdc``                         on the routed database
+==============  ===============================================  ====================================================================
+
+Parasitics have been extracted at ss_100C_1v60 and ff_n40C_1v95 only, so timing views and SPEF exist for those two corners. No tt_025C_1v80 view is written, because the flow extracts no typical parasitics.
+
+The abstract is 2765.025 um by 1735.64 um, the die. Signal pins are on met2. Every layer from li1 to met5 is obstructed over the whole outline, met5 included because the supply straps cross it. VDD and VSS are met5 pins at the east and west ends of each strap, where the SoC grid joins them. The abstract writer gives no antenna areas, so each signal pin carries the gate and diffusion areas of the cell pins on its net. Without them the top's router would see no gate behind an input.
+
+The timing views model func mode with the block's own derates (5% on cells and nets, 10% on the SRAMs). They are written from the func constraints without ``set_driving_cell``, since ``write_timing_model`` would add the driving cell's delay to every arc, clocks included. The tool relates arcs only to clocks on ports, so ``clk_rd_occ`` and ``clk_wr_occ`` are replaced there by ``clk_rd`` and ``clk_wr``, which the controllers pass unchanged in func. Each corner is written in a session of its own, because with several corners loaded the fast view gets the slow clock-to-output and hides hold misses at the top. VDD and VSS are not pins of the timing views. The upper half of ``reg_wdata`` is never read and has no arcs. Shift and capture are not modelled, so the top must time the block flat in those modes, from the netlist, the SPEF and the mode SDCs.
+
+The SRAM macros have only a typical timing view, which serves every corner. Every arc that passes through an SRAM is therefore an estimate, in the slow view and the fast view alike.
+
+The mode SDCs resolve the port budgets' reference pins on the routed clock trees. Their SRAM derates name the macros' run-time libraries (for example ``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib_ss_100C_1v60``), so a top that reads the macros under other library names must rename them.
+
+``scripts/check_handoff.py`` (``make check-handoff``) fails unless every file above is present, the LEF, both netlists and each timing view have the same signal pins with the same directions, the supply ports of ``gumi_wpc_pg.v`` are the LEF's supply pins, the LEF size equals the die in the DEF, and each timing view has clock tree paths on ``clk_rd``, ``clk_wr`` and ``clk_reg``, with setup and hold arcs on their inputs and clock-to-output arcs on their outputs. ``make check-handoff-bad`` runs it on a damaged copy (a wider outline, a pin with the wrong direction, a pin missing from a timing view, the ``clk_wr`` arcs moved to another clock, and no netlist with supplies), which must fail on each of them.
