@@ -72,7 +72,7 @@ Register, status and scan ports have 25 ns budgets. In capture mode the clk_reg 
 Register port
 -------------
 
-An access is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` once the access is complete, with ``reg_rdata`` valid for a read (zero for a write). The host then lowers ``reg_req``, and the block lowers ``reg_ack`` in the next cycle. A new request may start once ``reg_ack`` is low. A register in the clk_reg domain completes in two ``clk_reg`` cycles; one in the clk_rd domain takes the bridge's round trip, about six ``clk_reg`` cycles.
+An access is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` once the access is complete, with ``reg_rdata`` valid for a read (zero for a write). The host then lowers ``reg_req``, and the block lowers ``reg_ack`` in the next cycle. A new request may start once ``reg_ack`` is low. A register in the clk_reg domain completes in two ``clk_reg`` cycles; one in the clk_rd domain takes the bridge's round trip, about six ``clk_reg`` cycles. A write to a clk_rd register, and a START, MEASURE or ABORT, takes effect in clk_rd within two ``clk_rd`` cycles of the bridge's acknowledge, so in functional mode it has taken effect before ``reg_ack`` rises.
 
 An access is refused when it cannot be carried out. A refused access is acknowledged as usual, a write has no effect, a read returns zero, and STATUS.access_error is set.
 

@@ -231,11 +231,13 @@ clk_rd             clk_reg         clk_rd in reset                              
 clk_wr             clk_rd, clk_reg clk_wr in reset                                             held flag, two-flop synchronizers, acknowledged
 =================  ==============  ==========================================================  =====================================
 
+The clk_rd end of the bridge decides an access in the cycle in which it sees the synchronized request high. On the next edge it captures ``bridge_rdata``, ``bridge_refused`` and ``bridge_started``, raises ``bridge_ack`` and registers what the access does. The register write, the command to the sequencer and the code table write are carried out from those flops one clk_rd edge later. The address and write data are still held then, because clk_reg changes them only after ``bridge_ack`` has fallen again. A BANK_DATA read that is not refused is issued to the sequencer on that later edge and acknowledged when its word returns.
+
 A held in-reset flag is set asynchronously by its domain's reset input and cleared by its own clock only after the reset has been released and every receiver has acknowledged it. A receiver acknowledges by returning its synchronized copy of the flag. So a reset pulse shorter than a receiver's clock period is never missed, and the receiver sees the flag for at least two of its own cycles after the reset ends. The clk_reg domain needs no flag: its request flops fall with its reset, which the other ends see as an ordinary request low.
 
 The registers that hold a crossing's data (bridge address, write data and read data, pass parameters, end-of-calibration result) have no reset, so a reset of one end cannot change a word that the other end is about to capture. Only the request and acknowledge flops are reset.
 
-The code table has no reset. It changes only by a host write while no calibration runs, or by the sequencer between passes, with ``wr_gate`` low, so the writer never reads it while it changes.
+The code table has no reset. It changes only by a host write while no calibration runs, or by the sequencer between passes, with ``wr_gate`` low, so the writer never reads it while it changes. Its write port (enable, index and data) is registered beside the table, and the sequencer registers its own writes before that port. A sequencer write therefore reaches its entry on the third clk_rd edge after the cycle that decides it, and a host write on the second edge after the bridge's decision. No entry is read within 32 cycles of its write, and a pass starts at least 520 cycles after the last write.
 
 Reset rules
 ~~~~~~~~~~~

@@ -408,6 +408,7 @@ module gumi_wpc #(
 
     wpc_code_table u_code_table (
         .clk(clk_rd_occ),
+        .rst_n(rd_rst_n),
         .test_enable(scan_en),
         .write_en(code_write_en),
         .write_index(code_write_index),

@@ -79,6 +79,12 @@ module wpc_rd_regs (
     logic bank_start;
     logic [31:0] read_value;
 
+    logic pending_start;
+    logic pending_abort;
+    logic pending_bank_read;
+    logic pending_target;
+    logic pending_code;
+
     logic [7:0] config_write;
     logic [7:0] config_clk;
     logic [31:0] target_write;
@@ -125,12 +131,40 @@ module wpc_rd_regs (
     assign start = accepted_write && is_control && !busy && (bridge_wdata[0] || bridge_wdata[1]);
     assign bank_start = access && !bridge_write && is_bank_data && !refused;
 
+    // writes, commands and bank reads are carried out a cycle after the decision, from
+    // flops, so that busy reaches none of the wide enables. The bridge inputs are still
+    // held then, since clk_reg changes them only after bridge_ack has fallen again.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_start <= 1'b0;
+            pending_abort <= 1'b0;
+            pending_bank_read <= 1'b0;
+            pending_target <= 1'b0;
+            pending_code <= 1'b0;
+            config_write <= 8'd0;
+        end else begin
+            pending_start <= start;
+            pending_abort <= accepted_write && abort_write;
+            pending_bank_read <= bank_start;
+            pending_target <= accepted_write && is_target;
+            pending_code <= accepted_write && is_code;
+            config_write[PASS_CONFIG] <= accepted_write && bridge_addr == 8'h11;
+            config_write[PREAMBLE_WORDS] <= accepted_write && bridge_addr == 8'h12;
+            config_write[DATA_WORDS] <= accepted_write && bridge_addr == 8'h13;
+            config_write[PRBS_SEED] <= accepted_write && bridge_addr == 8'h14;
+            config_write[SYNC_TIMEOUT] <= accepted_write && bridge_addr == 8'h15;
+            config_write[LOSS_THRESHOLD] <= accepted_write && bridge_addr == 8'h16;
+            config_write[OVERSHOOT_TARGET] <= accepted_write && bridge_addr == 8'h17;
+            config_write[BANK_ADDR] <= accepted_write && bridge_addr == 8'h1E;
+        end
+    end
+
     // commands
-    assign command_start = start && bridge_wdata[0];
-    assign command_measure = start && !bridge_wdata[0];
-    assign command_abort = accepted_write && abort_write;
+    assign command_start = pending_start && bridge_wdata[0];
+    assign command_measure = pending_start && !bridge_wdata[0];
+    assign command_abort = pending_abort;
     assign command_read_only = bridge_wdata[3];
-    assign bank_read_req = bank_start;
+    assign bank_read_req = pending_bank_read;
 
     always_comb begin
         read_value = 32'd0;
@@ -182,31 +216,30 @@ module wpc_rd_regs (
     // held for clk_reg, so no reset
     always_ff @(posedge clk) begin
         if (access && !bank_start) begin
-            bridge_rdata <= bridge_write || refused ? 32'd0 : read_value;
             bridge_refused <= refused;
             bridge_started <= start;
         end else if (waiting && bank_read_valid) begin
-            bridge_rdata <= bank_read_data;
             bridge_refused <= 1'b0;
             bridge_started <= 1'b0;
         end
     end
 
+    // read_value of BANK_DATA is zero, which a refused bank read returns; one that is
+    // not refused overwrites it before the acknowledge, so busy reaches no pin here
+    always_ff @(posedge clk) begin
+        if (access) begin
+            bridge_rdata <= bridge_write ? 32'd0 : read_value;
+        end else if (waiting && bank_read_valid) begin
+            bridge_rdata <= bank_read_data;
+        end
+    end
+
     // code table port, shared with the sequencer, which writes only while busy
-    assign code_write_en = seq_code_write_en || (accepted_write && is_code);
+    assign code_write_en = seq_code_write_en || pending_code;
     assign code_write_index = seq_code_write_en ? seq_code_index : bridge_addr[4:0];
     assign code_write_data = seq_code_write_en ? seq_code_data : bridge_wdata[6:0];
 
     // configuration registers, one clock gate each
-    assign config_write[PASS_CONFIG] = accepted_write && bridge_addr == 8'h11;
-    assign config_write[PREAMBLE_WORDS] = accepted_write && bridge_addr == 8'h12;
-    assign config_write[DATA_WORDS] = accepted_write && bridge_addr == 8'h13;
-    assign config_write[PRBS_SEED] = accepted_write && bridge_addr == 8'h14;
-    assign config_write[SYNC_TIMEOUT] = accepted_write && bridge_addr == 8'h15;
-    assign config_write[LOSS_THRESHOLD] = accepted_write && bridge_addr == 8'h16;
-    assign config_write[OVERSHOOT_TARGET] = accepted_write && bridge_addr == 8'h17;
-    assign config_write[BANK_ADDR] = accepted_write && bridge_addr == 8'h1E;
-
     for (genvar index = 0; index < 8; index++) begin : g_config_gate
         wpc_clock_gate u_clock_gate (
             .clk(clk),
@@ -285,7 +318,7 @@ module wpc_rd_regs (
         logic entry_clk;
         logic [7:0] target;
 
-        assign target_write[entry] = accepted_write && is_target && bridge_addr[4:0] == 5'(entry);
+        assign target_write[entry] = pending_target && bridge_addr[4:0] == 5'(entry);
 
         wpc_clock_gate u_clock_gate (
             .clk(clk),

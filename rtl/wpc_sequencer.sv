@@ -102,6 +102,7 @@ module wpc_sequencer (
 
     logic host_pending;
     logic [2:0] host_select;
+    logic summing;
     logic returned;
     logic [1:0] bank_lane;
     logic bank_peak;
@@ -185,9 +186,21 @@ module wpc_sequencer (
     assign step_write = state == SUM && engine_op == OP_DECIDE && engine_shift;
     assign sum_last = step_write && engine_ctx == 5'h1F;
 
-    assign code_write_en = state == LOAD || step_write;
-    assign code_write_index = code_index;
-    assign code_write_data = state == LOAD ? load_code : step_code;
+    // table writes leave through flops and the table registers them again, so an entry
+    // changes two cycles later than the state decides. No entry is read within 32 cycles
+    // of its write, and a pass starts at least 520 cycles after the last one.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_write_en <= 1'b0;
+        end else begin
+            code_write_en <= state == LOAD || step_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        code_write_index <= code_index;
+        code_write_data <= state == LOAD ? load_code : step_code;
+    end
 
     // control
     always_ff @(posedge clk or negedge rst_n) begin
@@ -422,7 +435,9 @@ module wpc_sequencer (
             read_addr <= 9'd0;
             host_pending <= 1'b0;
             host_select <= 3'd0;
+            summing <= 1'b0;
         end else begin
+            summing <= state == SUM;
             clear_en <= state == CLEAR && !count[9] && !abort_now;
             clear_addr <= count[8:0];
 
@@ -445,10 +460,12 @@ module wpc_sequencer (
         end
     end
 
-    // bank word: [11:10] of BANK_ADDR select the lane and [9] the peak bank
+    // bank word: [11:10] of BANK_ADDR select the lane and [9] the peak bank; the select
+    // may lag the state by a cycle, because no sum read returns before the fourth cycle
+    // of SUM and host reads are issued only while idle
     assign returned = &read_valid;
-    assign bank_lane = state == SUM ? pipe_lane[3] : host_select[2:1];
-    assign bank_peak = state == SUM ? !pipe_shift[3] : host_select[0];
+    assign bank_lane = summing ? pipe_lane[3] : host_select[2:1];
+    assign bank_peak = summing ? !pipe_shift[3] : host_select[0];
     assign bank_word = bank_peak ? peak_data[bank_lane] : shift_data[bank_lane];
     assign host_read_valid = host_pending && returned;
     assign host_read_data = bank_word;
