@@ -194,7 +194,12 @@ proc ctree_build {driver prefix levels} {
         }
         [$buffer findITerm A] connect [[$inst findITerm GCLK] getNet]
         dict set ctree_parent [$buffer getName] $inst
-        lappend deep_gates $item
+        # the gate moves beside its buffer: left where the placer put it, its output ran up to
+        # 270 um, and routing took such nets round congestion at up to four times that length
+        set dbu [ctree_dbu]
+        lassign [ctree_legal_point [expr {$x + 8.0}] $y] gate_x gate_y
+        $inst setLocation [expr {int($gate_x * $dbu)}] [expr {int($gate_y * $dbu)}]
+        lappend deep_gates [list $iterm {*}[ctree_xy $iterm]]
     }
     puts "clock_tree: $prefix [llength $sinks] sinks, [llength $gates] clock gates,\
         [llength $deep_gates] clock gates with a buffer, [llength $preformed] macro leaves"
