@@ -1,6 +1,8 @@
-# floorplan
+# floorplan; the outline is frozen at RTL freeze: 265,356 um2 of synthesized cells and the
+# macros at 46%, 1.6:1, which rows and sites round down to a core of 2744.82 x 1713.60 um
 set utilization 0.46
 set aspect 1.6
+set core_size {2745.025 1715.641}
 set die_margin 10.0
 set edge_channel 40.0
 set inner_channel 60.0

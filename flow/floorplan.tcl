@@ -6,7 +6,7 @@ link_design $top
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core from the synthesized area at 46% utilization, 1.6:1
+# areas for the report; the core itself is the frozen outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,9 +18,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_width / $aspect}]
+lassign $core_size core_width core_height
 initialize_floorplan -site unithd \
     -die_area [list 0 0 [expr {$core_width + 2 * $die_margin}] [expr {$core_height + 2 * $die_margin}]] \
     -core_area [list $die_margin $die_margin [expr {$core_width + $die_margin}] [expr {$core_height + $die_margin}]]
