@@ -163,7 +163,8 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/gumi_wpc.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: cases model-test check-occ check-sram-model check-locator check-reset-x check-scan-shift check-clocks check-clocks-bad
+.PHONY: cases model-test check-occ check-sram-model check-locator check-reset-x check-mutant-proofs check-scan-shift check-clocks
+.PHONY: check-clocks-bad
 .PHONY: bench mutants early tests ci ci-scan-shift signoff signoff-run own-checks
 
 cases:
@@ -183,6 +184,10 @@ check-locator:
 
 check-reset-x:
 	bash tests/reset_x/run.sh all
+
+# mutants that no port shows, proved equivalent to the RTL; three caught mutants must fail
+check-mutant-proofs:
+	bash tests/mutant_proofs/run.sh all
 
 # scan shift through every chain of a stitched database's netlist; CI reads the globally placed one
 SCAN_DB ?= $(BUILD)/eco.odb
@@ -207,7 +212,7 @@ check-clocks:
 check-clocks-bad:
 	bash scripts/clock_report.sh bad $(CLOCK_DB)
 
-tests: model-test check-occ check-sram-model check-locator check-reset-x
+tests: model-test check-occ check-sram-model check-locator check-reset-x check-mutant-proofs
 
 # the README's test command
 ci: tests bench mutants ci-flow ci-flow-bad check-floorplan-bad early ci-scan-shift
