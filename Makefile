@@ -214,7 +214,8 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/gumi_wpc.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: cases model-test check-occ check-sram-model check-locator check-reset-x check-scan-shift check-clocks check-clocks-bad
+.PHONY: cases model-test check-occ check-sram-model check-locator check-reset-x check-mutant-proofs check-scan-shift check-clocks
+.PHONY: check-clocks-bad
 .PHONY: bench mutants early tests ci ci-scan-shift signoff signoff-run own-checks check-macro-inputs check-macro-inputs-bad
 
 cases:
@@ -234,6 +235,10 @@ check-locator:
 
 check-reset-x:
 	bash tests/reset_x/run.sh all
+
+# mutants that no port shows, proved equivalent to the RTL; three caught mutants must fail
+check-mutant-proofs:
+	bash tests/mutant_proofs/run.sh all
 
 # scan shift through every chain of a stitched database's netlist; CI reads the globally placed one
 SCAN_DB ?= $(BUILD)/eco.odb
@@ -281,7 +286,7 @@ check-macro-inputs-bad:
 		|| { tail -n 5 $(BUILD)/logs/macro_inputs_bad.log; echo "check-macro-inputs-bad: damage not reported"; exit 1; }
 	@echo "check-macro-inputs-bad: the delay cell at u_bank_0.u_shift_sram.u_macro/addr1[0] fails as expected"
 
-tests: model-test check-occ check-sram-model check-locator check-reset-x
+tests: model-test check-occ check-sram-model check-locator check-reset-x check-mutant-proofs
 
 # the README's test command
 ci: tests bench mutants ci-flow ci-flow-bad check-floorplan-bad early ci-scan-shift
