@@ -364,7 +364,18 @@ proc ctree_balance {prefix margins} {
         set worst [tcl::mathfunc::max {*}[dict values $latest]]
         set delayed 0
         incr pass
-        foreach inst [ctree_level $prefix $level] {
+        # clock gates stand at the depth of a leaf, or of a mid when they drive a buffer, and are
+        # balanced with the buffers of that level
+        set items [ctree_level $prefix $level]
+        set parents [lmap inst [ctree_level $prefix [expr {$level + 1}]] { $inst getName }]
+        dict for {child parent} $ctree_parent {
+            set inst [[ord::get_db_block] findInst $child]
+            if {$inst ne "NULL" && [string match *dlclkp* [[$inst getMaster] getName]] && \
+                [$parent getName] in $parents} {
+                lappend items $inst
+            }
+        }
+        foreach inst $items {
             set name [$inst getName]
             if {![dict exists $latest $name] || $worst - [dict get $latest $name] <= $margin} continue
             lassign [$inst getLocation] x y
@@ -374,6 +385,7 @@ proc ctree_balance {prefix margins} {
             set delay [ctree_buffer ${name}_delay$pass [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
             set ctree_master $saved
             set input [$inst findITerm A]
+            if {$input eq "NULL"} { set input [$inst findITerm CLK] }
             [$delay findITerm A] connect [$input getNet]
             ctree_move $input [[$delay findITerm X] getNet]
             if {[dict exists $ctree_parent $name]} {

@@ -45,7 +45,7 @@ set clock_tree_share 0.5
 set clock_tree_leaf_span 200
 set clock_tree_gate_span 80
 # skew balance: for each pass, the level whose early branches get a buffer more, and the margin in ns
-set clock_tree_balance {3 0.35 2 0.35 1 0.35}
+set clock_tree_balance {3 0.35 2 0.35 1 0.35 1 0.3 0 0.25}
 
 # timing repair
 set setup_margin 0.05

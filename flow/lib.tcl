@@ -26,10 +26,11 @@ proc read_liberties {{loaded {}}} {
     }
 }
 
-# wire parasitics: platform layer values, 10% up at the slow corner and down at the fast one;
-# the estimates' capacitance is also raised by 1.46, the ratio of extracted to estimated wire
-# capacitance over 2,071 nets of the routed block at ss and at ff, so that placed slack
-# predicts routed slack
+# wire parasitics: platform layer values, 10% up at the slow corner and down at the fast one.
+# Placement estimates (Steiner trees on met2 for data, met3 for clocks) also get 1.46 times the
+# capacitance, the ratio of extracted to estimated wire capacitance over 2,071 nets of the routed
+# block at ss and at ff, so that placed slack predicts routed slack. Global routes keep the layer
+# values, which read 14% above extraction on the same nets.
 proc set_parasitics {} {
     set layers {
         li1  1.499e-04   7.176e-02
@@ -43,14 +44,19 @@ proc set_parasitics {} {
     foreach {corner scale} {ss_100C_1v60 1.1 tt_025C_1v80 1.0 ff_n40C_1v95 0.9} {
         if {[sta::find_scene $corner] eq "NULL"} continue
         foreach {layer capacitance resistance} $layers {
-            set_layer_rc -corner $corner -layer $layer -capacitance [expr {$capacitance * $scale * 1.46}] \
+            set_layer_rc -corner $corner -layer $layer -capacitance [expr {$capacitance * $scale}] \
                 -resistance [expr {$resistance * $scale}]
+            if {$layer eq "met2"} {
+                set_wire_rc -corner $corner -signal -capacitance [expr {$capacitance * $scale * 1.46}] \
+                    -resistance [expr {$resistance * $scale}]
+            } elseif {$layer eq "met3"} {
+                set_wire_rc -corner $corner -clock -capacitance [expr {$capacitance * $scale * 1.46}] \
+                    -resistance [expr {$resistance * $scale}]
+            }
         }
         foreach {via resistance} $vias {
             set_layer_rc -corner $corner -via $via -resistance [expr {$resistance * $scale}]
         }
-        set_wire_rc -corner $corner -signal -layer met2
-        set_wire_rc -corner $corner -clock -layer met3
     }
 }
 
