@@ -70,19 +70,19 @@ mutate wpc_aligner_end_sample wpc_aligner.sv '
 mutate wpc_aligner_first_last wpc_aligner.sv '
   s/module wpc_aligner \(/module wpc_aligner_mutant (/ or die "module\n";'
 
-# sequencer line 193: ending never reset, so it takes any value through a reset
+# sequencer line 206: ending never reset, so it takes any value through a reset
 mutate wpc_sequencer_ending wpc_sequencer.sv '
   s/module wpc_sequencer \(/module wpc_sequencer_mutant (/ or die "module\n";
   s/(\n    logic ending;\n)/$1    logic ending_reset;\n/ or die "declaration\n";
   s/(\n            read_only <= 1\x27b0;\n            ending <= )1\x27b0;/$1ending_reset;/ or die "reset\n";'
 
-# sequencer line 516: bit 3 of the context inverted in every SUM cycle
+# sequencer line 533: bit 3 of the context inverted in every SUM cycle
 mutate wpc_sequencer_context wpc_sequencer.sv '
   s/module wpc_sequencer \(/module wpc_sequencer_mutant (/ or die "module\n";
   s/(            engine_ctx <= 5\x27d0;\n        end else )if \(step_write\) begin\n            engine_ctx <= engine_ctx \+ 5\x27d1;\n/$1begin\n            engine_ctx <= (step_write ? engine_ctx + 5\x27d1 : engine_ctx) ^ 5\x27b01000;\n/
     or die "engine_ctx\n";'
 
-# sequencer line 379: the lane steps as in COLLECT in every sweep phase
+# sequencer line 392: the lane steps as in COLLECT in every sweep phase
 mutate wpc_sequencer_lane wpc_sequencer.sv '
   s/module wpc_sequencer \(/module wpc_sequencer_mutant (/ or die "module\n";
   s/(                default: begin\n                end\n            endcase\n)(        end\n    end\n\n    \/\/ bank port)/$1            if (sweep_phase != COLLECT) begin\n                if (sweep_lane == 3\x27d4) begin\n                    sweep_lane <= 3\x27d0;\n                end else if (sweep_lane == 3\x27d3 \&\& last_bin) begin\n                    sweep_lane <= 3\x27d0;\n                end else begin\n                    sweep_lane <= sweep_lane + 3\x27d1;\n                end\n            end\n$2/
@@ -99,7 +99,7 @@ mutate wpc_aligner_bad wpc_aligner.sv '
 
 mutate wpc_sequencer_bad wpc_sequencer.sv '
   s/module wpc_sequencer \(/module wpc_sequencer_mutant (/ or die "module\n";
-  s/assign code_write_en = state == LOAD \|\| step_write;/assign code_write_en = state == LOAD || !step_write;/
+  s/code_write_en <= state == LOAD \|\| step_write;/code_write_en <= state == LOAD || !step_write;/
     or die "code_write_en\n";'
 
 if [ $status -ne 0 ]; then

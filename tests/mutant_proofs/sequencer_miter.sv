@@ -234,6 +234,8 @@ module sequencer_miter (
         `SAME(read_addr);
         `SAME(host_pending);
         `SAME(host_select);
+        `SAME(summing);
+        `SAME(code_write_en);
         `SAME(pipe_op);
         `SAME(pipe_shift);
         `SAME(total);
@@ -361,8 +363,9 @@ module sequencer_miter (
 `endif
 
     // outputs
-    // the code table takes index and data only with code_write_en, and the register block
-    // takes the bank word only with host_read_valid
+    // the code table registers index and data in every cycle but writes an entry only with
+    // the enable registered beside them (wpc_code_table), and the register block takes the
+    // bank word only with host_read_valid
     outputs_t compared;
 
     always_comb begin
