@@ -122,6 +122,8 @@ bit  name              access  meaning
 
 SEQ_STATUS states: 0 idle, 1 load, 2 clear, 3 write pass, 4 read pass, 5 drain, 6 sum, 7 end. Error causes: 0 none, 1 sync timeout, 2 sync lost, 3 clk_wr reset, 4 abort.
 
+After a calibration ends, SEQ_STATUS keeps the iteration, pass and error cause at which it ended until the next START or MEASURE is accepted or clk_rd is reset. A START that ends normally therefore reads iteration 3, a MEASURE iteration 0, and both read as pass the number of passes run less one.
+
 The end of a calibration crosses as one handshake that carries done and error together, so busy never falls without one of them. A START or MEASURE clears done and error, so software that sees busy low after it always finds exactly one of them set.
 
 Outcomes where requests meet

@@ -845,6 +845,7 @@ module gumi_wpc_tb;
   task automatic finish_command(input int cause, input int limit_us);
     logic [31:0] status;
     logic [31:0] sequencer_status;
+    int expected_iteration;
     int expected_fields;
     wait_end(limit_us);
     read_register(STATUS, status);
@@ -859,6 +860,13 @@ module gumi_wpc_tb;
     if (cause != CAUSE_UNREAD) begin
       read_register(SEQ_STATUS, sequencer_status);
       check(int'(sequencer_status[23:20]) == cause, $sformatf("SEQ_STATUS 0x%08h: error cause %0d, expected %0d", sequencer_status, sequencer_status[23:20], cause));
+      if (cause == CAUSE_NONE) begin
+        expected_iteration = cmd_is_start ? 3 : 0;
+        check(sequencer_status[2:0] == 3'd0 && int'(sequencer_status[5:4]) == expected_iteration
+              && int'(sequencer_status[11:8]) == cmd_pass_count - 1,
+              $sformatf("SEQ_STATUS 0x%08h after a normal end: idle, iteration %0d and pass %0d expected", sequencer_status,
+                        expected_iteration, cmd_pass_count - 1));
+      end
     end
     if (cause == CAUSE_NONE) begin
       expected_fields = cmd_read_only ? 0 : (cmd_is_start ? 4 : 1) * cmd_pass_count;
