@@ -18,6 +18,8 @@ set ctree_count 0
 # buffers of each level and each buffer's parent, by domain prefix
 set ctree_levels [dict create]
 set ctree_parent [dict create]
+# leaves of a macro's clk1 and its capture flops, which are balanced only as a whole
+set ctree_macro_leaves {}
 
 proc ctree_dbu {} { return [[ord::get_db_block] getDbUnitsPerMicron] }
 
@@ -246,6 +248,7 @@ proc ctree_build {driver prefix levels} {
             set item [list $input {*}[ctree_xy $output]]
             if {$tag ne "" && $level == 0} {
                 dict lappend next_fixed $tag $item
+                lappend ::ctree_macro_leaves [$inst getName]
             } else {
                 lappend regular $item
             }
@@ -377,6 +380,7 @@ proc ctree_balance {prefix margins} {
         }
         foreach inst $items {
             set name [$inst getName]
+            if {$name in $::ctree_macro_leaves} continue
             if {![dict exists $latest $name] || $worst - [dict get $latest $name] <= $margin} continue
             lassign [$inst getLocation] x y
             set dbu [ctree_dbu]
