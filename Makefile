@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 export TERM ?= dumb
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: views synth floorplan pdn scan place_global place cts route_global route eco gds pictures ci-flow ci-flow-bad check-floorplan check-floorplan-bad clean-flow
+.PHONY: views synth floorplan pdn scan place_global place cts route_global route eco eco_round eco_modes gds pictures ci-flow ci-flow-bad check-floorplan check-floorplan-bad clean-flow
 
 # flow, stage by stage; a stage reruns only when the content of its scripts, constraints or inputs changes
 
@@ -24,9 +24,15 @@ FLOW_SDC := constraints/flow.sdc constraints/environment.sdc constraints/fast_po
 MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 
 # stage name, its output, its inputs, its command: the stamp holds the hash of the inputs and the command
-# parasitics of a routed stage at the slow and the fast corner, each in a session of its own
+# parasitics of a routed stage at each corner, each in a session of its own
 extract = { rm -f $(BUILD)/$(1)_*.spef && STAGE=$(1) CORNER=ss_100C_1v60 $(OPENROAD) flow/extract.tcl \
+	&& STAGE=$(1) CORNER=tt_025C_1v80 $(OPENROAD) flow/extract.tcl \
 	&& STAGE=$(1) CORNER=ff_n40C_1v95 $(OPENROAD) flow/extract.tcl; }
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# timing of a routed stage in one mode on its own extraction, one corner a session
+mode_timing = { STAGE=$(1) MODE=$(2) CORNER=ss_100C_1v60 $(OPENROAD) flow/eco_timing.tcl \
+	&& STAGE=$(1) MODE=$(2) CORNER=tt_025C_1v80 $(OPENROAD) flow/eco_timing.tcl \
+	&& STAGE=$(1) MODE=$(2) CORNER=ff_n40C_1v95 $(OPENROAD) flow/eco_timing.tcl; }
 
 define stage
 	@mkdir -p $(BUILD)/stamps $(BUILD)/logs
@@ -97,16 +103,48 @@ route: route_global
 	$(call stage,route,$(BUILD)/final.odb,$(FLOW_LIB) $(FLOW_SDC) flow/route.tcl $(BUILD)/route_global.odb,\
 		$(OPENROAD) flow/route.tcl)
 
-# repair of the last electrical and timing misses on the routed database, on parasitics
-# extracted before and after
+# ECO rounds on the routed database, each on the parasitics extracted after the one before;
+# they stop at the first round that makes no progress, and eco.* are the last round that did
+ECO_ROUNDS ?= 4
 eco: route
-	$(call stage,extract_final,$(BUILD)/final_ff_n40C_1v95.spef,$(FLOW_LIB) $(FLOW_SDC) flow/extract.tcl $(BUILD)/final.odb,\
+	$(call stage,extract_final,$(BUILD)/final_ff_n40C_1v95.spef,flow/lib.tcl flow/extract.tcl $(BUILD)/final.odb,\
 		$(call extract,final))
-	$(call stage,eco,$(BUILD)/eco.odb,$(FLOW_LIB) $(FLOW_SDC) flow/eco.tcl $(BUILD)/final.odb \
-		$(BUILD)/final_ss_100C_1v60.spef $(BUILD)/final_ff_n40C_1v95.spef,$(OPENROAD) flow/eco.tcl)
-	$(call stage,extract_eco,$(BUILD)/eco_ff_n40C_1v95.spef,$(FLOW_LIB) $(FLOW_SDC) flow/extract.tcl $(BUILD)/eco.odb,\
-		$(call extract,eco))
-	@cat $(BUILD)/reports/final_extracted.txt $(BUILD)/reports/eco_extracted.txt
+	$(call stage,final_func,$(BUILD)/reports/final_func_ff_n40C_1v95.txt,$(FLOW_LIB) $(FLOW_SDC) $(MODE_SDC) \
+		flow/eco_timing.tcl $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef),$(call mode_timing,final,func))
+	@rm -f $(BUILD)/reports/eco_rounds.txt; kept=eco_1; input=final; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory eco_round ROUND=$$round INPUT=$$input || exit 1; \
+		tclsh flow/eco_progress.tcl $(BUILD)/reports $$round $$input $$(( $$(date +%s) - start )); verdict=$$?; \
+		[ $$verdict -eq 0 ] || grep -q 'clean$$' $(BUILD)/reports/eco_rounds.txt && kept=eco_$$round; \
+		[ $$verdict -eq 0 ] || break; \
+		input=eco_$$round; \
+	done; \
+	ln -sf $$kept.odb $(BUILD)/eco.odb; ln -sf $$kept.def $(BUILD)/eco.def; ln -sf $$kept.v $(BUILD)/eco.v; \
+	for corner in $(CORNERS); do ln -sf $${kept}_$$corner.spef $(BUILD)/eco_$$corner.spef; done; \
+	echo "eco: $$kept kept"; cat $(BUILD)/reports/eco_rounds.txt
+
+# one round: repair, legalization and routing of the changed nets, extraction, timing in the main mode
+eco_round:
+	$(call stage,eco_$(ROUND),$(BUILD)/eco_$(ROUND).odb,$(FLOW_LIB) $(MODE_SDC) $(FLOW_SDC) flow/eco.tcl \
+		$(BUILD)/$(INPUT).odb $(foreach corner,$(CORNERS),$(BUILD)/$(INPUT)_$(corner).spef),\
+		ROUND=$(ROUND) INPUT=$(INPUT) $(OPENROAD) flow/eco.tcl)
+	$(call stage,extract_eco_$(ROUND),$(BUILD)/eco_$(ROUND)_ff_n40C_1v95.spef,flow/lib.tcl flow/extract.tcl \
+		$(BUILD)/eco_$(ROUND).odb,$(call extract,eco_$(ROUND)))
+	$(call stage,eco_$(ROUND)_func,$(BUILD)/reports/eco_$(ROUND)_func_ff_n40C_1v95.txt,$(FLOW_LIB) $(MODE_SDC) \
+		$(FLOW_SDC) flow/eco_timing.tcl $(foreach corner,$(CORNERS),$(BUILD)/eco_$(ROUND)_$(corner).spef),\
+		$(call mode_timing,eco_$(ROUND),func))
+
+# the ECO database in every mode at every corner, on its own extraction
+ECO_SPEF = $(foreach corner,$(CORNERS),$(BUILD)/eco_$(corner).spef)
+eco_modes:
+	$(call stage,eco_func,$(BUILD)/reports/eco_func_ff_n40C_1v95.txt,$(FLOW_LIB) $(FLOW_SDC) $(MODE_SDC) \
+		flow/eco_timing.tcl $(ECO_SPEF),$(call mode_timing,eco,func))
+	$(call stage,eco_shift,$(BUILD)/reports/eco_shift_ff_n40C_1v95.txt,$(FLOW_LIB) $(FLOW_SDC) $(MODE_SDC) \
+		flow/eco_timing.tcl $(ECO_SPEF),$(call mode_timing,eco,shift))
+	$(call stage,eco_capture,$(BUILD)/reports/eco_capture_ff_n40C_1v95.txt,$(FLOW_LIB) $(FLOW_SDC) $(MODE_SDC) \
+		flow/eco_timing.tcl $(ECO_SPEF),$(call mode_timing,eco,capture))
+	@grep -H . $(BUILD)/reports/eco_func_*_1v[0-9][0-9].txt $(BUILD)/reports/eco_shift_*_1v[0-9][0-9].txt $(BUILD)/reports/eco_capture_*_1v[0-9][0-9].txt
 
 gds: eco
 	$(call stage,gds,$(BUILD)/eco.gds,flow/gds.sh $(BUILD)/eco.def $(BUILD)/views/*.lef,bash flow/gds.sh)
