@@ -122,10 +122,44 @@ close $nets_file
 puts "eco: [dict size $changed] nets changed"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
 
-detailed_route -output_drc $reports/eco_${round}_drc.txt -droute_end_iter 64 -verbose 1
+# The changed nets' new wires short against the old wires of nets left alone, and the router
+# leaves those shorts standing. The nets in its violations lose their wires and it runs again.
+# An untouched pin can also stop it (DRT-1231) when its net's old wire is ripped up near a
+# change, with no moved cell beside it; that net is routed again in the same way.
+proc route_eco {} {
+    global build reports round
+    set block [ord::get_db_block]
+    set drc $reports/eco_${round}_drc.txt
+    for {set attempt 0} {$attempt < 6} {incr attempt} {
+        file delete $drc
+        set nets {}
+        if {[catch {detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1} message]} {
+            set log [open $build/logs/eco_$round.log]
+            set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} [read $log]]
+            close $log
+            if {$message ne "DRT-1231" || ![llength $found]} { error $message }
+            lassign [lrange $found end-2 end] -> inst_name pin_name
+            lappend nets [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        } else {
+            if {![file exists $drc]} return
+            set report [open $drc]
+            foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $report]]] {
+                lappend nets [$block findNet [string range $name 4 end]]
+            }
+            close $report
+            if {![llength $nets]} return
+        }
+        puts "eco: [llength $nets] nets routed again after attempt $attempt"
+        foreach net $nets {
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    error "eco: detailed routing failed after $attempt attempts"
+}
+route_eco
 for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     repair_antennas sky130_fd_sc_hd__diode_2
-    detailed_route -output_drc $reports/eco_${round}_drc.txt -droute_end_iter 64 -verbose 1
+    route_eco
 }
 check_antennas -report_file $reports/eco_${round}_antennas.txt
 
