@@ -141,7 +141,7 @@ proc route_eco {} {
             lassign [lrange $found end-2 end] -> inst_name pin_name
             lappend nets [[[$block findInst $inst_name] findITerm $pin_name] getNet]
         } else {
-            if {![file exists $drc]} return
+            if {![file exists $drc]} { error "eco: the router wrote no violation report" }
             set report [open $drc]
             foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $report]]] {
                 lappend nets [$block findNet [string range $name 4 end]]
