@@ -76,7 +76,7 @@ Legalization moved new and resized cells 35.4 um at most. Detailed routing did n
 - The second attempt fell from 12,961 violations after its first iteration to 4,125 by its fifth, and stayed there to its 24th: 3,600 shorts and 515 spacing faults on met1, between 2,455 pairs of nets.
 - The third attempt, with the wires of all 2,194 nets in those violations removed, went from 17,217 to 4,143 and was stopped there for time.
 
-The faults sit inside untouched cells at the pins of changed nets. The first one is inside ``_49458_`` (o21ai_4), between its A2 pin on net ``_14499_``, whose clkbuf_2 driver the repair resized, and its B1 pin on the unchanged net ``_14501_``. Removing the wires of both nets of every fault did not lower the count, which points at the router's access to pins of cells that it did not touch rather than at the old wires. The next attempt is to have the router recompute pin access for every cell on a changed net, or else to go back to rerouting every signal on the kept guides, which converged in about nine iterations on this database.
+The faults sit inside untouched cells at the pins of changed nets. The first one is inside ``_49458_`` (o21ai_4), between its A2 pin on net ``_14499_``, whose clkbuf_2 driver the repair resized, and its B1 pin on the unchanged net ``_14501_``. Removing the wires of both nets of every fault did not lower the count, which points at the router's access to pins of cells that it did not touch rather than at the old wires. One such attempt was tried and not kept: before routing, the access points kept in the database were cleared on every pin of the 5,135 cells on changed nets (``clearPrefAccessPoints``). The router still computed access for 3,509 pins, as before, and stopped on the same DRT-1231. Making the router find access again for those cells, or else going back to rerouting every signal on the kept guides (which converged in about nine iterations on this database), is the next step.
 
 No round database was written, so ``eco_rounds.txt`` has no row yet and ``build/gumi_wpc/eco.*`` are still the clock-tree run's. The round's input figures (``final_func_*``, one corner a session):
 
