@@ -37,7 +37,7 @@ foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.15 met4 0.15} {
 }
 global_route -start_incremental
 
-# electrical repair at ss on the extracted parasitics
+# electrical repair on the extracted parasitics
 repair_clock_nets
 repair_design -slew_margin 10 -cap_margin 10
 
@@ -46,8 +46,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.1
 unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd1_1 */sky130_fd_sc_hd__dlygate4sd3_1}]
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 2
 
-# New and resized cells get a site of padding on each side. Abutting a locked neighbour,
-# they took that cell's pin access and stopped the router (DRT-1231) on an untouched pin.
+# new and resized cells get a site of padding, so that none abuts a locked neighbour's pins
 set locked {}
 set padded {}
 foreach inst [$block getInsts] {
