@@ -106,8 +106,9 @@ route: route_global
 		$(OPENROAD) flow/route.tcl)
 
 # ECO rounds on the routed database, each on the parasitics extracted after the one before;
-# they stop at the first round that makes no progress, and eco.* are the last round that did
-ECO_ROUNDS ?= 4
+# they stop at the first round that makes no progress, and eco.* are the last round that did.
+# Each round routes every signal net again, about 40 minutes.
+ECO_ROUNDS ?= 2
 eco: route
 	$(call stage,extract_final,$(BUILD)/final_ff_n40C_1v95.spef,flow/lib.tcl flow/extract.tcl $(BUILD)/final.odb,\
 		$(call extract,final))
@@ -156,8 +157,7 @@ gds: eco
 # hand-off views of the ECO database, from the routed files as they stand; no stage of the flow reruns
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
-# the flow extracts no typical corner, so there is no tt view
-HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 .PHONY: handoff check-handoff check-handoff-bad
 
@@ -175,6 +175,9 @@ handoff:
 	$(call stage,handoff_ss_100C_1v60,$(HANDOFF)/gumi_wpc_ss_100C_1v60.lib,$(FLOW_LIB) flow/handoff_model.tcl \
 		$(HANDOFF)/gumi_wpc_func.sdc $(BUILD)/eco.odb $(BUILD)/eco_ss_100C_1v60.spef,\
 		CORNER=ss_100C_1v60 $(OPENROAD) flow/handoff_model.tcl)
+	$(call stage,handoff_tt_025C_1v80,$(HANDOFF)/gumi_wpc_tt_025C_1v80.lib,$(FLOW_LIB) flow/handoff_model.tcl \
+		$(HANDOFF)/gumi_wpc_func.sdc $(BUILD)/eco.odb $(BUILD)/eco_tt_025C_1v80.spef,\
+		CORNER=tt_025C_1v80 $(OPENROAD) flow/handoff_model.tcl)
 	$(call stage,handoff_ff_n40C_1v95,$(HANDOFF)/gumi_wpc_ff_n40C_1v95.lib,$(FLOW_LIB) flow/handoff_model.tcl \
 		$(HANDOFF)/gumi_wpc_func.sdc $(BUILD)/eco.odb $(BUILD)/eco_ff_n40C_1v95.spef,\
 		CORNER=ff_n40C_1v95 $(OPENROAD) flow/handoff_model.tcl)
@@ -345,6 +348,6 @@ own-checks:
 	@status=0; \
 	for target in tests "check-scan-shift SCAN_DB=$(BUILD)/eco.odb" "check-clocks CLOCK_DB=$(BUILD)/eco.odb" \
 		"check-clocks-bad CLOCK_DB=$(BUILD)/eco.odb" "check-floorplan CHECK_DB=$(BUILD)/eco.odb" \
-		check-macro-inputs check-macro-inputs-bad; do \
+		check-macro-inputs check-macro-inputs-bad handoff check-handoff-bad; do \
 		$(MAKE) --no-print-directory $$target || { status=1; echo "own-checks: $$target failed"; }; \
 	done; exit $$status

@@ -52,14 +52,14 @@ layout          ``gumi_wpc.gds``                                 the GDS that th
 abstract        ``gumi_wpc.lef``                                 ``write_abstract_lef`` on the ECO database, with antenna areas added
 netlist         ``gumi_wpc.v``, ``gumi_wpc_pg.v``                ``write_verilog`` on the ECO database, the second with VDD and VSS
 timing          ``gumi_wpc_ss_100C_1v60.lib``,                   ``write_timing_model`` in func, one session for each corner,
-                ``gumi_wpc_ff_n40C_1v95.lib``                    on that corner's parasitics
-parasitics      ``gumi_wpc_ss_100C_1v60.spef``,                  the flow's extraction with the kit's maximum and minimum rules
+                ``gumi_wpc_tt_025C_1v80.lib``,                   on that corner's parasitics
+                ``gumi_wpc_ff_n40C_1v95.lib``
+parasitics      ``gumi_wpc_ss_100C_1v60.spef``,                  the flow's extraction with the kit's maximum, nominal and
+                ``gumi_wpc_tt_025C_1v80.spef``,                  minimum rules
                 ``gumi_wpc_ff_n40C_1v95.spef``
 constraints     ``gumi_wpc_func.sdc``, ``gumi_wpc_shift.sdc``,   each mode's constraints as OpenSTA writes them after reading them
                 ``gumi_wpc_capture.sdc``                         on the routed database
 ==============  ===============================================  ====================================================================
-
-Parasitics have been extracted at ss_100C_1v60 and ff_n40C_1v95 only, so timing views and SPEF exist for those two corners. No tt_025C_1v80 view is written, because the flow extracts no typical parasitics.
 
 The abstract is 2765.025 um by 1735.64 um, the die. Signal pins are on met2. Every layer from li1 to met5 is obstructed over the whole outline, met5 included because the supply straps cross it. VDD and VSS are met5 pins at the east and west ends of each strap, where the SoC grid joins them. The abstract writer gives no antenna areas, so each signal pin carries the gate and diffusion areas of the cell pins on its net. Without them the top's router would see no gate behind an input.
 

@@ -112,8 +112,11 @@ foreach inst $moved {
 }
 puts "eco: [llength $moved] cells moved or changed, $abutting untouched neighbours abut them"
 
-dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# Every signal wire is routed again on the guides, which global routing kept for the nets that
+# did not change. Routing only the changed nets left the router at about 4,100 shorts inside
+# untouched cells, with or without their stored pin access (runs/eco-rounds.rst).
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 set nets_file [open $reports/eco_${round}_nets.txt w]
 puts $nets_file [join [lsort [dict keys $changed]] \n]
@@ -121,10 +124,8 @@ close $nets_file
 puts "eco: [dict size $changed] nets changed"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
 
-# The changed nets' new wires short against the old wires of nets left alone, and the router
-# leaves those shorts standing. The nets in its violations lose their wires and it runs again.
-# An untouched pin can also stop it (DRT-1231) when its net's old wire is ripped up near a
-# change, with no moved cell beside it; that net is routed again in the same way.
+# A pin without access stops the router (DRT-1231); the nets in its violations, or on that pin,
+# lose their wires and it runs again.
 proc route_eco {} {
     global build reports round
     set block [ord::get_db_block]
@@ -132,7 +133,7 @@ proc route_eco {} {
     for {set attempt 0} {$attempt < 6} {incr attempt} {
         file delete $drc
         set nets {}
-        if {[catch {detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1} message]} {
+        if {[catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]} {
             set log [open $build/logs/eco_$round.log]
             set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} [read $log]]
             close $log

@@ -1,7 +1,7 @@
 source flow/lib.tcl
 set_thread_count 4
 set mode $::env(MODE)
-set loaded {ss_100C_1v60 ff_n40C_1v95}
+set loaded $corners
 read_stage eco $loaded
 foreach corner $loaded {
     read_spef -corner $corner $build/eco_$corner.spef
