@@ -112,17 +112,22 @@ foreach inst $moved {
 }
 puts "eco: [llength $moved] cells moved or changed, $abutting untouched neighbours abut them"
 
-# Every signal wire is routed again on the guides, which global routing kept for the nets that
-# did not change. Routing only the changed nets left the router at about 4,100 shorts inside
-# untouched cells, with or without their stored pin access (runs/eco-rounds.rst).
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 set nets_file [open $reports/eco_${round}_nets.txt w]
 puts $nets_file [join [lsort [dict keys $changed]] \n]
 close $nets_file
 puts "eco: [dict size $changed] nets changed"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
+
+# Every signal wire is then routed again on the guides, which global routing kept for the nets
+# that did not change. Routing only the changed nets left the router at about 4,100 shorts inside
+# untouched cells, with or without their stored pin access (runs/eco-rounds.rst); with every
+# wire removed ahead of the incremental global route, that route stopped on congestion (GRT-0232).
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 
 # A pin without access stops the router (DRT-1231); the nets in its violations, or on that pin,
 # lose their wires and it runs again.
