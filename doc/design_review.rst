@@ -45,7 +45,7 @@ Serious findings
    * - R8
      - Clock insertion over 3.5 ns at ss: the controller is two cells of about 1.0 ns, the tree reaches about 2 mm round the macros, and a south controller gives ``scan_clk`` a 1.7 mm trunk in shift.
      - Clock pins at the middle of the south edge, the ``clk_rd`` controller at the foot of the centre column, a fast gate and a NAND-built mux, a designed spine with planned levels, and a budget by segment and mode.
-     - Insertion and skew script for each domain, mode and corner (``scripts/clock_report.sh``). The first full pass missed it (5.90 ns and 1.47 ns skew in ``clk_rd_occ`` at ss in func) with the tool's tree. The flow's own tree (trunks from the pins, roots at the controller along the band, taps and mids climbing the channels, every sink at one depth) passes every domain, mode and corner on the routed database of the flow of commit e756646, with placement parasitics: ``clk_rd_occ`` 3.41 ns and 0.54 ns at ss in func, 3.33 ns in shift (``runs/clock-trees.rst``).
+     - Insertion and skew script for each domain, mode and corner (``scripts/clock_report.sh``). The first full pass missed it (5.90 ns and 1.47 ns skew in ``clk_rd_occ`` at ss in func) with the tool's tree. The flow's own tree (trunks from the pins, roots at the controller along the band, taps and mids climbing the channels, every sink at one depth) read 3.41 ns and 0.54 ns at ss with placement parasitics on the routed database of the flow of commit e756646, but 4.25 ns and 1.36 ns on that database's extracted parasitics, which the script now reads at every corner. Open: with the placement estimate calibrated to extraction, every arrangement of tree levels tried reads 4.03 to 4.26 ns for ``clk_rd_occ`` at ss (2.24 ns at tt, 1.47 ns at ff); skew is 0.53 ns with gates balanced at their depth (``runs/closure.rst``).
    * - R9
      - Two macro pairs, a 300 um centre column and the edge channels need 2,826 um against an outline of 2,827 to 2,840 um, so the arrangement fits by chance.
      - The centre column is at least 200 um and takes the remaining width, so the arrangement needs 2.73 mm.
@@ -81,7 +81,7 @@ Serious findings
    * - S5
      - In R0 and MX the west 512x32's ``clk0`` faces the west edge channel; the upper one is 1.9 to 2.3 mm from the controller, which makes 3.58 to 3.80 ns of insertion against 3.5 ns.
      - The west macros are mirrored left to right, so ``clk0`` faces the pair's inner channel (about 1.6 mm).
-     - The floorplan check (orientation) and the pin distances printed at floorplan: the worst macro clock pin is now 1.84 mm from the controller, against 2.24 mm in the plan's orientations and the 1.6 mm assumed. With the flow's own tree the insertion script gives 3.41 ns at ss in func on the routed database of the flow of commit e756646, within 3.5 ns, though the pin is farther than the 1.6 mm assumed.
+     - The floorplan check (orientation) and the pin distances printed at floorplan: the worst macro clock pin is now 1.84 mm from the controller, against 2.24 mm in the plan's orientations and the 1.6 mm assumed. Open: the farthest sinks, in the upper east bank about 2.5 mm of route from the ``clk_rd`` pin, are reached at 4.09 ns at ss on the calibrated placement estimate (``runs/closure.rst``).
 
 Minor findings
 --------------
@@ -113,6 +113,6 @@ Minor findings
    * - R17
      - Only a typical SRAM view exists; the real read at ss is likely near 1 ns.
      - The read budget is an estimate and the capture flops sit within 100 um of ``dout1``.
-     - Timing reports mark SRAM figures as estimates.
+     - Timing reports mark SRAM figures as estimates. The floorplan check holds every capture flop within 100 um of its ``dout1`` pin and every macro input's driver within 40 um; global placement puts both in front of their pins (worst 23.4 and 24.9 um on the routed database of the rebuild). ``scripts/check_macro_inputs.tcl`` holds the macro inputs to the specification's 0.12 ns at every corner on extracted parasitics (``runs/closure.rst``).
 
 Checked without a fault: same-bin forwarding at distances one to four, saturation at 2^32 - 1, code steps at 0 and 15, a sample exactly at zero, the three-cycle phase loop, chains inside one domain, the 33-bit and 25-bit buses, the macro area of 1.901 mm2, the pin counts of 60 south and 102 north, the histogram loop of about 4.4 ns at ss, and IR drop with the grid fed at the strap ends.
