@@ -99,7 +99,7 @@ The ECO round
 
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-Its repairs had resized 201 cells, inserted 8 buffers and 91 hold buffers, with 300 cells moved or changed and 898 nets changed. The wires are now removed after the incremental global route. Only one round was run in the rebuild, for time.
+Its repairs had resized 201 cells, inserted 8 buffers and 91 hold buffers, with 300 cells moved or changed and 898 nets changed. The wires are now removed after the incremental global route. Only one round was run in the rebuild, for time. Its repairs matched the first attempt (201 cells resized, 8 buffers, 91 hold buffers, 898 nets changed). The full reroute of every signal net went from 33,846 violations after its first iteration to 0 after about 55 minutes, far slower than the 31 minutes of the first routing. The antenna check then found 32 nets (47 pins, one "Unable to repair antennas on net with diodes"), and the second routing after the antenna repair stood at 413 violations when the run was stopped at the end of the session. The round wrote no database, so the rebuild has no ECO database, GDS, sign-off run or own checks on extracted parasitics, and ``runs/signoff.csv`` was not recorded.
 
 Mutants
 -------
@@ -123,6 +123,7 @@ What was not checked
 --------------------
 
 - The clock tree stage figures rest on the calibrated placement estimate; the clock report and the bank check on extracted parasitics run in ``make signoff`` on the ECO database.
-- ``flow/eco_progress.tcl`` decides between rounds, and only one round ran in the rebuild.
+- ``flow/eco_progress.tcl`` decides between rounds; in the rebuild no round finished, so it was not exercised on real figures.
+- The sign-off command, the clock report and bank check on extracted parasitics, the macro input check and the hand-off views were not run on the rebuild, whose ECO round did not finish.
 - The repair reads ``func.sdc`` alone; the command's worst hold paths of shift and capture have been those of func.
 - ``constraints/flow.sdc`` still leaves the scan ports' paths unconstrained in the flow before the ECO round (``runs/eco-rounds.rst``); the change is proposed there and not made, since it reruns every stage.
