@@ -130,8 +130,8 @@ eco: route
 	for corner in $(CORNERS); do ln -sf $${kept}_$$corner.spef $(BUILD)/eco_$$corner.spef; done; \
 	echo "eco: $$kept kept"; cat $(BUILD)/reports/eco_rounds.txt
 
-# after the rounds, the nets still over their slew or capacitance limit at ss get a larger driver or a
-# buffer at their far loads, and only those nets are routed again
+# after the rounds, the nets still over their slew or capacitance limit at ss get a larger driver, or a
+# buffer at their far loads with repeaters along a long wire, and only those nets are routed again
 eco_fix:
 	$(call stage,eco_fix,$(BUILD)/eco_fix.odb,$(FLOW_LIB) $(MODE_SDC) $(FLOW_SDC) flow/eco_electrical.tcl \
 		$(BUILD)/$(INPUT).odb $(BUILD)/$(INPUT)_ss_100C_1v60.spef,INPUT=$(INPUT) OUTPUT=eco_fix $(OPENROAD) flow/eco_electrical.tcl)

@@ -40,8 +40,21 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# routed wire capacitance of a net at ss, from the extraction read above, in pF
+proc net_wire_cap {net} {
+    sta::redirect_string_begin
+    report_net -digits 4 $net
+    set text [sta::redirect_string_end]
+    # one figure, or a range over rise and fall (low-high): the higher counts
+    if {![regexp {Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?\n} $text -> low high]} {
+        error "eco_electrical: no wire capacitance for $net"
+    }
+    return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+
 # A driver that is slow at its own pin is sized up within its family. Where the wire alone
-# makes the far loads slow, those loads get a buffer of their own at their centre.
+# makes the far loads slow, those loads get a buffer of their own at their centre, and a long
+# wire gets repeaters on the way there.
 set index 0
 dict for {net pins} $over {
     set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
@@ -75,10 +88,26 @@ dict for {net pins} $over {
         if {![llength $loads]} { error "eco_electrical: no load to buffer on $net" }
         set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        incr index
-        insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_8 -buffer_name eco_slew_buffer_$index \
-            -net_name eco_slew_net_$index -location [list $x $y]
-        puts "eco_electrical: $net, buf_8 for [llength $loads] far loads at $x $y"
+        # A buffer at the loads still sees the whole wire at its input, which left net1169 of the
+        # release run at 1.29 ns (a 280 um span routed at 1,915 um, 0.33 pF). The line from the
+        # driver to the loads' centre is cut into one piece for every 0.15 pF of routed wire
+        # capacitance at ss, and a buf_8 stands at the end of each piece, the last at the loads.
+        set box [[$block findInst [get_name $cell]] getBBox]
+        set x0 [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set y0 [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        set pieces [expr {max(1, int(ceil([net_wire_cap $net] / 0.15)))}]
+        for {set piece $pieces} {$piece >= 1} {incr piece -1} {
+            set bx [expr {$x0 + ($x - $x0) * $piece / $pieces}]
+            set by [expr {$y0 + ($y - $y0) * $piece / $pieces}]
+            incr index
+            insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_8 -buffer_name eco_slew_buffer_$index \
+                -net_name eco_slew_net_$index -location [list $bx $by]
+            puts "eco_electrical: $net, buf_8 $piece/$pieces of the way to the loads, for [llength $loads] loads, at $bx $by"
+            # the next buffer drives the input of the one just placed, found as the driver of the loads
+            set placed [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $loads 0]]] \
+                -filter "direction == output"]]
+            set loads [list [get_full_name [get_pins -of_objects $placed -filter "direction == input"]]]
+        }
     }
 }
 
