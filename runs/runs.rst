@@ -29,6 +29,7 @@ closure, round 2     c4d6187  ECO routing     n/a        n/a         n/a        
 release 1.0, ECO 1   5a47faf  ECO, extracted  +0.197     0           -0.017     0         0       n/r
 release 1.0, ECO 2   edc0751  routed, GDS     +0.230     0           +0.083     0         0       383,689
 release 1.0, fix     6fd18f9  routed, GDS     +0.347     0           +0.083     0         0       383,773
+repeaters            55b33a9  routed, GDS     +0.347     0           +0.083     0         0       383,840
 ===================  =======  ==============  =========  ==========  =========  ========  ======  ==============
 
 Cell areas after synthesis are the standard cells alone; from placement on they are the design area less the 1,901,004 um2 of the macros, so taps, scan flops and clock and repair buffers are included and fill is not. The overflow of the 0.6 placement comes from a trial global route of its clock tree database (five rerouting iterations). Clock tree and global-route rows are the flow's timing with its own constraints (``constraints/flow.sdc``, scan_en and test_mode free), estimated from placement and global routes. The routed rows are the sign-off command's func timing with its own extraction (TNS is its total of the missing endpoints), hold the worst of every corner, DRC its deck's count, and area its cell area without taps and fill. n/a: not measured at that stage; n/r: measured but not recorded.
@@ -37,8 +38,10 @@ The eco-rounds row and the closure round 2 row (only the changed nets routed) st
 
 The closure rows are the rebuild from a clean checkout; its routed row is the flow's own timing on its extraction with the mode constraints (``flow/eco_timing.tcl``), which equals the command's within 1 ps on the clock-tree run's database, and its DRC figure is the router's. The ECO round row was stopped in its routing after the antenna repair; its DRC figure is the router's count then.
 
+The repeaters row (``electrical-repeaters.rst``) is the last electrical stage of commit 55b33a9 on the release run's second-round database, timed by the sign-off command, the first database to get SIGNOFF PASS.
+
 The pulse-checks row is a gate-level simulation of the two clock controllers, with SDF at ss and ff, on the rebuild's routed database before ECO. It measures no timing, overflow, DRC or area.
 
 The handoff-timing row is the sign-off command's timing of the rebuild's routed database before its ECO round, the database of the closure routed row, on which the timing views were built and compared with the command and with flat timing.
 
-Records: ``synth-subphases.rst``, ``placement.rst``, ``first-pass.rst``, ``clock-trees.rst``, ``eco-rounds.rst``, ``closure.rst``, ``pulse-checks.rst``, ``handoff-timing.rst``, ``release-1.0.rst``.
+Records: ``synth-subphases.rst``, ``placement.rst``, ``first-pass.rst``, ``clock-trees.rst``, ``eco-rounds.rst``, ``closure.rst``, ``pulse-checks.rst``, ``handoff-timing.rst``, ``release-1.0.rst``, ``electrical-repeaters.rst``.
