@@ -40,6 +40,8 @@ Sign-off
     pass slew/func/ss_100C_1v60: 0 pins over; worst u_bank_1.u_shift_sram.u_macro/addr0[0] 0.1081 ns (at most 1)
     SIGNOFF PASS gumi_wpc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+The release bars (``signoff run signoff/gumi_wpc.toml --release -j 2``), which allow no open item, gave the same verdict, ``SIGNOFF PASS gumi_wpc: 30 passed``, in 35 minutes.
+
 Setup is +0.347 ns (func and capture at ss) and hold +0.083 ns (ff) at worst, over every mode and corner. The figures of the line: 39,033 cells after synthesis, cell area 383,840 um2, 2.52 m of wire, power 114 mW, 33,792 timed endpoints.
 
 Own checks
