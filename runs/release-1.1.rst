@@ -100,6 +100,7 @@ Each check's failing input failed as it must (``-bad`` targets).
 What failed or was not checked
 ------------------------------
 
+- ``make signoff`` exited with an error, because ``make own-checks`` does when an own check fails.
 - The own clock report fails: ``clk_rd_occ`` reads 4.37 ns insertion and 1.24 ns skew at ss (2.40 and 0.66 ns at tt) against 3.5 and 0.6 ns. Its attempts and cause are in ``runs/closure.rst`` and ``runs/clock-insertion.rst``.
 - The SRAMs have a typical timing view only, so every path through them is an estimate. DRC and LVS treat them as black boxes, and DRC density was not run.
 - The release bars (``--release``) were run on the repeaters run's database, which equals this run's, and passed there. They were not run again here.
