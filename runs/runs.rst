@@ -37,6 +37,9 @@ clock-routing        320f50d  clock trees     +0.055     0           +0.055     
 clock-routing        320f50d  global route    -0.043     -0.043      +0.031     0         n/a     n/r
 clock-routing        b1709a7  routed          +0.040     0           +0.006     0         0       n/r
 clock-routing        8e61d3e  routed          -0.003     -0.003      -0.018     0         0       n/r
+release 1.2 attempt  bdbe89b  clock trees     +0.055     0           +0.055     n/a       n/a     n/r
+release 1.2 attempt  bdbe89b  global route    -0.041     -0.041      -0.042     0         n/a     n/r
+release 1.2 attempt  bdbe89b  ECO round 1     n/a        n/a         n/a        n/a       346     n/r
 ===================  =======  ==============  =========  ==========  =========  ========  ======  ==============
 
 Cell areas after synthesis are the standard cells alone; from placement on they are the design area less the 1,901,004 um2 of the macros, so taps, scan flops and clock and repair buffers are included and fill is not. The overflow of the 0.6 placement comes from a trial global route of its clock tree database (five rerouting iterations). Clock tree and global-route rows are the flow's timing with its own constraints (``constraints/flow.sdc``, scan_en and test_mode free), estimated from placement and global routes. The routed rows are the sign-off command's func timing with its own extraction (TNS is its total of the missing endpoints), hold the worst of every corner, DRC its deck's count, and area its cell area without taps and fill. n/a: not measured at that stage; n/r: measured but not recorded.
@@ -53,8 +56,10 @@ The release 1.1 row is one ``make signoff`` from a clean checkout of commit 1ccd
 
 The clock-routing rows are the flow that routes the clock nets ahead of the signal nets and balances the trees on their extraction (``clock-routing.rst``). ``clk_rd_occ`` reads 3.07 ns insertion and 0.39 ns skew at ss at the tree stage on the clock nets' extraction, 3.39 and 0.40 ns on the global router's estimate, and 3.38 and 0.38 ns on the routed database's extraction (3.38 and 0.39 ns for the committed flow, commit 8e61d3e). The routed rows are timed by ``flow/eco_timing.tcl`` on that extraction, before any ECO round.
 
+The release 1.2 attempt rows are one ``make signoff`` from a clean checkout of commit bdbe89b, stopped at the ECO rounds (``release-1.2.rst``); its databases through routing equal those of the clock-routing run of commit 8e61d3e byte for byte. Its ECO round 1 row is that round on the equal database, stopped in its 31st routing iteration; the DRC figure is the router's count then.
+
 The pulse-checks row is a gate-level simulation of the two clock controllers, with SDF at ss and ff, on the rebuild's routed database before ECO. It measures no timing, overflow, DRC or area.
 
 The handoff-timing row is the sign-off command's timing of the rebuild's routed database before its ECO round, the database of the closure routed row, on which the timing views were built and compared with the command and with flat timing.
 
-Records: ``synth-subphases.rst``, ``placement.rst``, ``first-pass.rst``, ``clock-trees.rst``, ``eco-rounds.rst``, ``closure.rst``, ``pulse-checks.rst``, ``handoff-timing.rst``, ``release-1.0.rst``, ``electrical-repeaters.rst``, ``clock-insertion.rst``, ``release-1.1.rst``, ``clock-routing.rst``.
+Records: ``synth-subphases.rst``, ``placement.rst``, ``first-pass.rst``, ``clock-trees.rst``, ``eco-rounds.rst``, ``closure.rst``, ``pulse-checks.rst``, ``handoff-timing.rst``, ``release-1.0.rst``, ``electrical-repeaters.rst``, ``clock-insertion.rst``, ``release-1.1.rst``, ``clock-routing.rst``, ``release-1.2.rst``.
