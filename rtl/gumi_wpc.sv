@@ -40,6 +40,8 @@ module gumi_wpc #(
 
     // locator to aligner
     logic loc_valid;
+    logic [3:0] loc_pending;
+    logic loc_flush;
     logic [3:0] first_found;
     logic [3:0] first_rising;
     logic [3:0][5:0] first_pos;
@@ -49,7 +51,6 @@ module gumi_wpc #(
     logic [3:0][5:0] end_sample;
 
     // aligner and tracker
-    logic tracking;
     logic err_valid;
     logic [11:0] err_sum;
     logic err_first;
@@ -226,6 +227,8 @@ module gumi_wpc #(
         .rst_n(rd_rst_n),
         .rd_valid(rd_valid),
         .rd_sample(rd_sample),
+        .flush(loc_flush),
+        .pending(loc_pending),
         .loc_valid(loc_valid),
         .first_found(first_found),
         .first_rising(first_rising),
@@ -240,6 +243,7 @@ module gumi_wpc #(
         .clk(clk_rd_occ),
         .rst_n(rd_rst_n),
         .loc_valid(loc_valid),
+        .loc_pending(loc_pending),
         .first_found(first_found),
         .first_rising(first_rising),
         .first_pos(first_pos),
@@ -248,6 +252,7 @@ module gumi_wpc #(
         .last_pos(last_pos),
         .end_sample(end_sample),
         .arm(arm),
+        .loc_flush(loc_flush),
         .stop(stop),
         .clear_missed(clear_missed),
         .prbs_seed(prbs_seed),
@@ -257,7 +262,6 @@ module gumi_wpc #(
         .targets(targets),
         .reference(phase_reference),
         .acc_first(acc_first),
-        .tracking(tracking),
         .err_valid(err_valid),
         .err_sum(err_sum),
         .err_first(err_first),
@@ -279,7 +283,6 @@ module gumi_wpc #(
         .clk(clk_rd_occ),
         .rst_n(rd_rst_n),
         .clear(arm),
-        .enable(tracking),
         .err_valid(err_valid),
         .err_sum(err_sum),
         .err_first(err_first),

@@ -2,6 +2,7 @@ module wpc_aligner (
   input  logic clk,
   input  logic rst_n,
   input  logic loc_valid,
+  input  logic [3:0] loc_pending,
   input  logic [3:0] first_found,
   input  logic [3:0] first_rising,
   input  logic [3:0][5:0] first_pos,
@@ -19,7 +20,7 @@ module wpc_aligner (
   input  logic [31:0][7:0] targets,
   input  logic [7:0] reference,
   input  logic acc_first,
-  output logic tracking,
+  output logic loc_flush,
   output logic err_valid,
   output logic [11:0] err_sum,
   output logic err_first,
@@ -401,7 +402,18 @@ module wpc_aligner (
     end
   end
 
-  assign tracking = state == COLLECT || state == DRAIN;
+  // once the words that hold the last data bit's middle sample are in, flush words
+  // stand in for those that would follow, so the pass ends without them
+  logic [18:0] last_position;
+  logic [16:0] words_after;
+  logic [16:0] words_needed;
+
+  always_comb begin
+    last_position = 19'(first_lane) + 19'(remaining) - 19'd1;
+    words_after = last_position[18:2];
+    words_needed = words_after + 17'(last_position[1:0] != 2'd0);
+    loc_flush = state == COLLECT && 17'(loc_pending) >= words_needed && 17'(loc_pending) <= words_after + 17'd1;
+  end
 
   // stage 8 register
   logic stage8_valid;

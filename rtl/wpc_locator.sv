@@ -5,6 +5,8 @@ module wpc_locator #(
   input  logic            rst_n,
   input  logic            rd_valid,
   input  logic [23:0]     rd_sample,
+  input  logic            flush,
+  output logic [3:0]      pending,
   output logic            loc_valid,
   output logic [3:0]      first_found,
   output logic [3:0]      first_rising,
@@ -69,6 +71,7 @@ module wpc_locator #(
   endfunction
 
   // stage 0: pin registers
+  // a flush word of zero samples completes the windows of the words before it
   logic            input_valid;
   logic [3:0][5:0] input_sample;
 
@@ -76,12 +79,12 @@ module wpc_locator #(
     if (!rst_n) begin
       input_valid <= 1'b0;
     end else begin
-      input_valid <= rd_valid;
+      input_valid <= rd_valid || flush;
     end
   end
 
   always_ff @(posedge clk) begin
-    input_sample <= rd_sample;
+    input_sample <= rd_valid ? rd_sample : '0;
   end
 
   // stage 1: window of s[4m-1] to s[4m+5]
@@ -358,6 +361,10 @@ module wpc_locator #(
       loc_valid <= fraction_valid;
     end
   end
+
+  // words taken in and not yet delivered, the one waiting for its look-ahead included
+  assign pending = 4'(primed) + 4'(input_valid) + 4'(window_valid) + 4'(tap_valid) + 4'(value_valid)
+                 + 4'(crossing_valid) + 4'(upper_valid) + 4'(fraction_valid) + 4'(loc_valid);
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin

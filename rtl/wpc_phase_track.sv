@@ -2,7 +2,6 @@ module wpc_phase_track (
   input  logic clk,
   input  logic rst_n,
   input  logic clear,
-  input  logic enable,
   input  logic err_valid,
   input  logic [11:0] err_sum,
   input  logic err_first,
@@ -39,10 +38,10 @@ module wpc_phase_track (
       acc <= '0;
       acc_first <= 1'b0;
     end else begin
-      if (enable && err_valid) begin
+      if (err_valid) begin
         acc <= acc_next;
       end
-      acc_first <= enable && err_valid && err_first;
+      acc_first <= err_valid && err_first;
     end
   end
 

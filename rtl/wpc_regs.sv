@@ -37,7 +37,7 @@ module wpc_regs (
 
     logic ack_seen;
     logic ack_confirmed;
-    logic [1:0] settle;
+    logic [2:0] settle;
     logic end_seen;
     logic running_seen;
     logic running_last;
@@ -99,12 +99,12 @@ module wpc_regs (
         .q(wr_reset_seen)
     );
 
-    // access decode
+    // access decode, once the synchronizers and busy hold real values after a reset
     assign rd_address = reg_addr[7:4] != 4'h0 && reg_addr < 8'h60;
-    assign accept = reg_req && !reg_ack && !bridge_req;
+    assign accept = reg_req && !reg_ack && !bridge_req && settle[2];
     assign local_done = accept && !rd_address;
-    assign refuse_now = accept && rd_address && settle[1] && rd_reset_seen;
-    assign bridge_start = accept && rd_address && settle[1] && !rd_reset_seen && !ack_seen;
+    assign refuse_now = accept && rd_address && rd_reset_seen;
+    assign bridge_start = accept && rd_address && !rd_reset_seen && !ack_seen;
 
     // the acknowledge is taken one cycle after it is seen, so that a clk_rd reset
     // which fell before it was seen reaches rd_reset_seen first and refuses the access
@@ -149,14 +149,14 @@ module wpc_regs (
         end
     end
 
-    // bridge request, after a reset only once the synchronizers hold real values
+    // bridge request
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            settle <= 2'b00;
+            settle <= 3'b000;
             bridge_req <= 1'b0;
             ack_confirmed <= 1'b0;
         end else begin
-            settle <= {settle[0], 1'b1};
+            settle <= {settle[1:0], 1'b1};
             if (bridge_start) begin
                 bridge_req <= 1'b1;
             end else if (bridge_abandon || bridge_done) begin
@@ -199,16 +199,18 @@ module wpc_regs (
             running_last <= running_seen;
 
             // after a clk_reg reset busy is rebuilt from the running level; it falls one
-            // cycle late so that a clk_rd reset seen at the same time still sets error
+            // cycle late so that a clk_rd reset seen at the same time still sets error;
+            // a command in flight can raise the level before clk_reg accepts it, so busy holds
+            // while an access is in flight and stops following once a clk_rd reset refuses one
             if (rd_fault || end_taken) begin
                 busy <= 1'b0;
             end else if (start_accepted) begin
                 busy <= 1'b1;
-            end else if (follow_running) begin
+            end else if (follow_running && !bridge_req) begin
                 busy <= running_seen || running_last;
             end
 
-            if (rd_fault || end_taken || start_accepted) begin
+            if (rd_fault || end_taken || start_accepted || bridge_abandon) begin
                 follow_running <= 1'b0;
             end
 

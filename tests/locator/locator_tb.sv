@@ -18,6 +18,7 @@ module locator_tb #(
   logic            rst_n;
   logic            rd_valid;
   logic [23:0]     rd_sample;
+  logic [3:0]      pending;
   logic            loc_valid;
   logic [3:0]      first_found;
   logic [3:0]      first_rising;
@@ -34,6 +35,8 @@ module locator_tb #(
     .rst_n       (rst_n),
     .rd_valid    (rd_valid),
     .rd_sample   (rd_sample),
+    .flush       (1'b0),
+    .pending     (pending),
     .loc_valid   (loc_valid),
     .first_found (first_found),
     .first_rising(first_rising),

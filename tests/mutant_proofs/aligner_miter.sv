@@ -2,6 +2,7 @@ module aligner_miter (
     input logic clk,
     input logic rst_n,
     input logic loc_valid,
+    input logic [3:0] loc_pending,
     input logic [3:0] first_found,
     input logic [3:0] first_rising,
     input logic [3:0][5:0] first_pos,
@@ -22,7 +23,7 @@ module aligner_miter (
 );
 
     typedef struct packed {
-        logic tracking;
+        logic loc_flush;
         logic err_valid;
         logic [11:0] err_sum;
         logic err_first;
@@ -57,6 +58,7 @@ module aligner_miter (
         .clk(clk),
         .rst_n(rst_n),
         .loc_valid(loc_valid),
+        .loc_pending(loc_pending),
         .first_found(first_found),
         .first_rising(first_rising),
         .first_pos(first_pos),
@@ -74,7 +76,7 @@ module aligner_miter (
         .targets(targets),
         .reference(reference),
         .acc_first(acc_first),
-        .tracking(original.tracking),
+        .loc_flush(original.loc_flush),
         .err_valid(original.err_valid),
         .err_sum(original.err_sum),
         .err_first(original.err_first),
@@ -96,6 +98,7 @@ module aligner_miter (
         .clk(clk),
         .rst_n(rst_n),
         .loc_valid(loc_valid),
+        .loc_pending(loc_pending),
         .first_found(first_found),
         .first_rising(first_rising),
         .first_pos(first_pos),
@@ -113,7 +116,7 @@ module aligner_miter (
         .targets(targets),
         .reference(reference),
         .acc_first(acc_first),
-        .tracking(mutant.tracking),
+        .loc_flush(mutant.loc_flush),
         .err_valid(mutant.err_valid),
         .err_sum(mutant.err_sum),
         .err_first(mutant.err_first),

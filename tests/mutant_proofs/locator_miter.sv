@@ -4,10 +4,12 @@ module locator_miter #(
     input logic clk,
     input logic rst_n,
     input logic rd_valid,
-    input logic [23:0] rd_sample
+    input logic [23:0] rd_sample,
+    input logic flush
 );
 
     typedef struct packed {
+        logic [3:0] pending;
         logic loc_valid;
         logic [3:0] first_found;
         logic [3:0] first_rising;
@@ -28,6 +30,8 @@ module locator_miter #(
         .rst_n(rst_n),
         .rd_valid(rd_valid),
         .rd_sample(rd_sample),
+        .flush(flush),
+        .pending(original.pending),
         .loc_valid(original.loc_valid),
         .first_found(original.first_found),
         .first_rising(original.first_rising),
@@ -45,6 +49,8 @@ module locator_miter #(
         .rst_n(rst_n),
         .rd_valid(rd_valid),
         .rd_sample(rd_sample),
+        .flush(flush),
+        .pending(mutant.pending),
         .loc_valid(mutant.loc_valid),
         .first_found(mutant.first_found),
         .first_rising(mutant.first_rising),
@@ -76,7 +82,16 @@ module locator_miter #(
 `ifdef LAST_FOUND_FROM_FIRST
         expected.last_found[1] = original.first_found[1];
 `endif
+        expected.pending = mutant.pending;
         assert (mutant == expected);
+    end
+
+    // pending is compared out of reset only: its one reader, the aligner, shares the reset
+    // and reads it only while collecting a pass
+    always_comb begin
+        if (rst_n) begin
+            assert (mutant.pending == original.pending);
+        end
     end
 
 endmodule

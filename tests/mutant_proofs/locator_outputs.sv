@@ -4,9 +4,11 @@ module locator_outputs #(
     input logic clk,
     input logic rst_n,
     input logic rd_valid,
-    input logic [23:0] rd_sample
+    input logic [23:0] rd_sample,
+    input logic flush
 );
 
+    logic [3:0] pending;
     logic loc_valid;
     logic [3:0] first_found;
     logic [3:0] first_rising;
@@ -23,6 +25,8 @@ module locator_outputs #(
         .rst_n(rst_n),
         .rd_valid(rd_valid),
         .rd_sample(rd_sample),
+        .flush(flush),
+        .pending(pending),
         .loc_valid(loc_valid),
         .first_found(first_found),
         .first_rising(first_rising),
