@@ -114,7 +114,8 @@ route: route_global
 		$(OPENROAD) flow/route.tcl)
 
 # ECO rounds on the routed database, each on the parasitics extracted after the one before;
-# they stop at the first round that makes no progress, and eco.* are the last round that did.
+# they stop at the first round that makes no progress, and the electrical passes start from the
+# last round that did, or from final.* when none did (flow/eco_rounds.sh).
 # Each round routes every signal net again, 26 to 40 minutes. One round by default: in the
 # density relief run the second round took 30 minutes and made no progress (53 slew pins against
 # 51), and the electrical passes after the rounds take the slew and capacitance misses left
@@ -127,15 +128,8 @@ eco: route
 		flow/report_paths.tcl $(BUILD)/final_ss_100C_1v60.spef,STAGE=final $(OPENROAD) flow/report_paths.tcl)
 	$(call stage,final_func,$(BUILD)/reports/final_func_ff_n40C_1v95.txt,$(FLOW_LIB) $(FLOW_SDC) $(MODE_SDC) \
 		flow/eco_timing.tcl $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef),$(call mode_timing,final,func))
-	@rm -f $(BUILD)/reports/eco_rounds.txt; kept=eco_1; input=final; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-		start=$$(date +%s); \
-		$(MAKE) --no-print-directory eco_round ROUND=$$round INPUT=$$input || exit 1; \
-		tclsh flow/eco_progress.tcl $(BUILD)/reports $$round $$input $$(( $$(date +%s) - start )); verdict=$$?; \
-		[ $$verdict -eq 0 ] || grep -q 'clean$$' $(BUILD)/reports/eco_rounds.txt && kept=eco_$$round; \
-		[ $$verdict -eq 0 ] || break; \
-		input=eco_$$round; \
-	done; \
+	@kept=$$(ECO_ROUND_COMMAND="$(MAKE) --no-print-directory eco_round" bash flow/eco_rounds.sh $(ECO_ROUNDS) $(BUILD)/reports) \
+		|| exit 1; echo "eco: electrical passes from $$kept"; \
 	$(MAKE) --no-print-directory eco_fix INPUT=$$kept || exit 1; kept=eco_fix; \
 	ln -sf $$kept.odb $(BUILD)/eco.odb; ln -sf $$kept.def $(BUILD)/eco.def; ln -sf $$kept.v $(BUILD)/eco.v; \
 	for corner in $(CORNERS); do ln -sf $${kept}_$$corner.spef $(BUILD)/eco_$$corner.spef; done; \
@@ -404,6 +398,7 @@ SIGNOFF_CONFIG := signoff/gumi_wpc.toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: cases model-test check-occ check-sram-model check-locator check-reset-x check-mutant-proofs check-scan-shift check-clocks
+.PHONY: check-eco-rounds
 .PHONY: check-clocks-bad check-clock-sense-bad
 .PHONY: bench mutants early tests ci ci-scan-shift signoff signoff-run own-checks check-macro-inputs check-macro-inputs-bad
 .PHONY: check-pulses-gate check-pulses-gate-bad
@@ -425,6 +420,10 @@ check-locator:
 
 check-reset-x:
 	bash tests/reset_x/run.sh all
+
+# the ECO stage's choice of database for each sequence of round verdicts
+check-eco-rounds:
+	bash tests/eco_rounds/run.sh all
 
 # mutants that no port shows, proved equivalent to the RTL; three caught mutants must fail
 check-mutant-proofs:
@@ -490,7 +489,7 @@ check-pulses-gate:
 check-pulses-gate-bad:
 	bash tests/occ_gate/run.sh bad $(PULSE_DB) $(PULSE_SPEF_PREFIX)
 
-tests: model-test check-occ check-sram-model check-locator check-reset-x check-mutant-proofs
+tests: model-test check-occ check-sram-model check-locator check-reset-x check-mutant-proofs check-eco-rounds
 
 # the README's test command
 ci: tests bench mutants ci-flow ci-flow-bad check-floorplan-bad early ci-scan-shift
