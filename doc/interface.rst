@@ -19,9 +19,9 @@ rd_valid           1      in     clk_rd      the samples of this cycle are valid
 rd_sample          24     in     clk_rd      four 6-bit two's complement samples, sample 0 (oldest) in bits 5:0
 clk_wr             1      in                 write clock, 90 MHz
 wr_gate            1      out    clk_wr      a field is being written
-wr_nrz             4      out    clk_wr      NRZ bits, bit 0 first in time
-wr_precomp         16     out    clk_wr      bit i's precompensation code in bits 4i+3:4i
-wr_overshoot       12     out    clk_wr      bit i's overshoot code in bits 3i+2:3i
+wr_nrz             4      out    clk_wr      NRZ bits, bit 0 first in time; free while ``wr_gate`` is low
+wr_precomp         16     out    clk_wr      bit i's precompensation code in bits 4i+3:4i; free while ``wr_gate`` is low
+wr_overshoot       12     out    clk_wr      bit i's overshoot code in bits 3i+2:3i; free while ``wr_gate`` is low
 =================  =====  =====  ==========  =============================================================
 
 Both fast buses are source-synchronous with their clocks. ``rd_`` inputs arrive 0.5 ns to 4.0 ns after the ``clk_rd`` edge at its pin, and ``wr_`` outputs must be valid from -0.3 ns to 4.0 ns after the ``clk_wr`` edge at its pin.
@@ -53,7 +53,7 @@ scan_in            8      in     scan_clk    scan chain inputs
 scan_out           8      out    scan_clk    scan chain outputs, low unless ``scan_en`` is high
 =================  =====  =====  ==========  =============================================================
 
-Register, status and scan ports have 25 ns budgets. In capture mode the clk_reg domain runs from ``scan_clk``.
+The ``stat_`` pins follow STATUS one ``clk_reg`` cycle later. Register, status and scan ports have 25 ns budgets. In capture mode the clk_reg domain runs from ``scan_clk``.
 
 Pin placement
 ~~~~~~~~~~~~~
@@ -108,14 +108,14 @@ scan_out[0:7]       north  95-102  met2   1555.03 to 1587.23
 Register port
 -------------
 
-An access is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` once the access is complete, with ``reg_rdata`` valid for a read (zero for a write). The host then lowers ``reg_req``, and the block lowers ``reg_ack`` in the next cycle. A new request may start once ``reg_ack`` is low. A register in the clk_reg domain completes in two ``clk_reg`` cycles; one in the clk_rd domain takes the bridge's round trip, about six ``clk_reg`` cycles. A write to a clk_rd register, and a START, MEASURE or ABORT, takes effect in clk_rd within two ``clk_rd`` cycles of the bridge's acknowledge, so in functional mode it has taken effect before ``reg_ack`` rises.
+An access is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` once the access is complete, with ``reg_rdata`` valid for a read (zero for a write). The host then lowers ``reg_req``, and the block lowers ``reg_ack`` in the next cycle. A new request may start once ``reg_ack`` is low. A register in the clk_reg domain completes in two ``clk_reg`` cycles, since ``reg_ack`` rises on the ``clk_reg`` edge that first samples ``reg_req`` high; one in the clk_rd domain takes the bridge's round trip, about six ``clk_reg`` cycles. After ``rst_reg_n`` the port takes no access until STATUS has been rebuilt, so the first ``reg_ack`` comes on the sixth rising ``clk_reg`` edge after ``rst_reg_n`` rises at the earliest. A write to a clk_rd register, and a START, MEASURE or ABORT, takes effect in clk_rd within two ``clk_rd`` cycles of the bridge's acknowledge, so in functional mode it has taken effect before ``reg_ack`` rises.
 
 An access is refused when it cannot be carried out. A refused access is acknowledged as usual, a write has no effect, a read returns zero, and STATUS.access_error is set.
 
 Registers
 ---------
 
-Addresses are word addresses. Unlisted addresses read as zero and ignore writes, without an error.
+Addresses are word addresses. Unlisted addresses read as zero and ignore writes, without an error. Bits outside the listed fields read as 0 and ignore writes. A write to an RO register while idle has no effect and sets no error. A register reads back what was written; a value that runs as another (PASSES 0, PREAMBLE_WORDS below 4, DATA_WORDS below 2, PRBS_SEED 0) is replaced only in the run.
 
 =======  ================  =======  ======  ==============================================================
 address  name              domain   access  fields
@@ -131,13 +131,13 @@ address  name              domain   access  fields
 0x15     SYNC_TIMEOUT      clk_rd   RW      [15:0] clk_rd cycles, 0 for no limit; reset 16'hFFFF
 0x16     LOSS_THRESHOLD    clk_rd   RW      [5:0] mismatches per 16 words, 0 disables; reset 16
 0x17     OVERSHOOT_TARGET  clk_rd   RW      [5:0] peak amplitude target in sample steps; reset 16
-0x18     SEQ_STATUS        clk_rd   RO      [2:0] state, [5:4] iteration, [11:8] pass, [16] sync found in the last read pass, [23:20] error cause
-0x19     MISSED            clk_rd   RO      [31:0] missed transitions since the last START or MEASURE
-0x1A     DATA_CYCLES       clk_rd   RO      [31:0] clk_rd cycles spent collecting in the last read pass
-0x1B     DATA_WORD_COUNT   clk_rd   RO      [31:0] valid words collected in the last read pass
-0x1C     LOOP_LATENCY      clk_rd   RO      [3:0] measured phase loop latency in clk_rd cycles
-0x1D     REFERENCE         clk_rd   RO      [7:0] phase reference, two's complement, 1/64 cell
-0x1E     BANK_ADDR         clk_rd   RW      [8:0] word, [9] 0 shift bank / 1 peak bank, [11:10] lane
+0x18     SEQ_STATUS        clk_rd   RO      [2:0] state, [5:4] iteration, [11:8] pass, [16] sync found in the last read pass, [23:20] error cause; reset 0
+0x19     MISSED            clk_rd   RO      [31:0] missed transitions since the last START or MEASURE; reset 0
+0x1A     DATA_CYCLES       clk_rd   RO      [31:0] clk_rd cycles, gaps included, from the one after stage 8 finds the mark to the one in which it takes the last collected word or loses the sync; 0 after a pass that found no mark; reset 0
+0x1B     DATA_WORD_COUNT   clk_rd   RO      [31:0] the words that hold a measured bit: DATA_WORDS, or DATA_WORDS + 1 when data bit 0 falls in lane 3, or those before the loss when the sync is lost; 0 after a pass that found no mark; reset 0
+0x1C     LOOP_LATENCY      clk_rd   RO      [3:0] measured phase loop latency in clk_rd cycles, 0 when no transition of the pass was matched; reset 0
+0x1D     REFERENCE         clk_rd   RO      [7:0] phase reference, two's complement, 1/64 cell; reset 0
+0x1E     BANK_ADDR         clk_rd   RW      [8:0] word, [9] 0 shift bank / 1 peak bank, [11:10] lane; for the peak bank bit 8 is ignored (a read returns word BANK_ADDR[7:0], without an error); reset 0
 0x1F     BANK_DATA         clk_rd   RO      the bank word that BANK_ADDR selects
 0x20+c   CODE[c]           clk_rd   RW      c = 0 to 31: [3:0] precompensation code, [6:4] overshoot code; no reset
 0x40+c   TARGET[c]         clk_rd   RW      c = 0 to 31: [7:0] shift target, two's complement, 1/64 cell; reset 0
@@ -158,7 +158,7 @@ bit  name              access  meaning
 
 SEQ_STATUS states: 0 idle, 1 load, 2 clear, 3 write pass, 4 read pass, 5 drain, 6 sum, 7 end. Error causes: 0 none, 1 sync timeout, 2 sync lost, 3 clk_wr reset, 4 abort.
 
-After a calibration ends, SEQ_STATUS keeps the iteration, pass and error cause at which it ended until the next START or MEASURE is accepted or clk_rd is reset. A START that ends normally therefore reads iteration 3, a MEASURE iteration 0, and both read as pass the number of passes run less one.
+After a calibration ends, SEQ_STATUS keeps the iteration, pass and error cause at which it ended until the next START or MEASURE is accepted or clk_rd is reset. A START that ends normally therefore reads iteration 3, a MEASURE iteration 0, and both read as pass the number of passes run less one. The state reads 7 (end) until clk_reg has taken the end, and 0 (idle) after it. In the load, clear and sum states the pass field is free.
 
 The end of a calibration crosses as one handshake that carries done and error together, so busy never falls without one of them. A START or MEASURE clears done and error, so software that sees busy low after it always finds exactly one of them set.
 
@@ -172,8 +172,9 @@ Host and sequencer
 case                                                      outcome
 ========================================================  ===================================================================
 START or MEASURE while busy                               refused; the running calibration goes on
-ABORT while busy                                          accepted; the calibration ends with error cause 4
+ABORT while busy                                          accepted; the calibration ends with error cause 4; a write pass in progress aborts within three clk_wr cycles of the ABORT taking effect, with wr_gate low
 ABORT while idle                                          accepted, no effect
+CONTROL written with more than one command                START and MEASURE together run a START. A write with ABORT is never refused: while busy it aborts, and while idle the START or MEASURE in it runs.
 write to any clk_rd register while busy (ABORT aside)     refused: PASS_CONFIG to TARGET, BANK_ADDR included
 read of BANK_DATA while busy                              refused (the sequencer owns the banks' read port)
 read of any other register while busy                     accepted; CODE, REFERENCE and the counters show live values
@@ -190,8 +191,8 @@ Resets
 case                                                        outcome
 ==========================================================  ===================================================================
 ``rst_rd_n`` during a calibration                           the calibration ends: busy falls with error; the write pass, if any, aborts within three clk_wr cycles with wr_gate low; bank contents are undefined
-access to a clk_rd register while STATUS.rd_in_reset        refused at once; it never waits for clk_rd
-access in flight when ``rst_rd_n`` falls                    refused, whether or not clk_rd had carried it out; a write that clk_rd carried out before its reset has no lasting effect because every register it reaches is reset, except CODE, which the next calibration loads again
+access to a clk_rd register while STATUS.rd_in_reset        refused in two clk_reg cycles, as a clk_reg register; it never waits for clk_rd
+access in flight when ``rst_rd_n`` falls                    refused, whether or not clk_rd had carried it out; a write that clk_rd carried out before its reset has no lasting effect because every register it reaches is reset, except CODE, which the next calibration loads again; a START or MEASURE so refused leaves busy and error low
 access on the first clk_reg cycle after ``rst_rd_n`` rises  refused: STATUS.rd_in_reset stays high for at least two clk_reg cycles after the release, until clk_reg has acknowledged the flag
 ``rst_wr_n`` during a write pass                            wr_gate falls at once; the calibration ends with error cause 3
 ``rst_wr_n`` while idle or in a read pass                   no effect on the calibration; STATUS.wr_in_reset shows it
@@ -204,4 +205,4 @@ Each reset may arrive at any pass count; the four-phase handshakes carry levels,
 Write and read passes
 ---------------------
 
-``wr_gate`` is high for the whole field of a write pass, and the writer starts the field within six clk_wr cycles of the request. The read pass is armed within eight clk_rd cycles of the writer's acknowledge, which the writer gives when ``wr_gate`` falls. The front end may deliver the read-back samples at any time after that. Samples delivered while no read pass is armed are ignored.
+``wr_gate`` is high for the whole field of a write pass, and the writer starts the field within six clk_wr cycles of the request. The read pass is armed within eight clk_rd cycles of the writer's acknowledge, which the writer gives when ``wr_gate`` falls. The front end may deliver the read-back samples at any time after that, and may stop after the word that holds the middle sample of the last data bit. Samples delivered while no read pass is armed are ignored.

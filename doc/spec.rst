@@ -100,7 +100,7 @@ For a matched transition:
 
 The shift bank of lane ``k mod 4`` counts word ``{ctx, shift bin}`` and its peak bank counts word ``{ctx, peak bin}``.
 
-Sync loss: in the data, every measured bit's sliced value is compared with ``e[i]``. Over each run of 16 valid words, when the number of mismatches reaches ``LOSS_THRESHOLD`` (0 disables the test) the sync is lost, collection stops at once and the pass ends with an error.
+Sync loss: in the data, every measured bit's sliced value is compared with ``e[i]``. Over each run of 16 collected words, counted from the first, when the number of mismatches reaches ``LOSS_THRESHOLD`` (0 disables the test) the sync is lost, collection stops at once and the pass ends with an error. A mismatch counts in the word that holds its bit, and the word whose mismatches reach ``LOSS_THRESHOLD`` is not collected.
 
 Phase tracking
 ~~~~~~~~~~~~~~
@@ -158,7 +158,7 @@ stage  work
 10     accumulator and reference, used by stage 8 in the next cycle
 =====  ===========================================================================
 
-Stage 8 works on word ``m`` once word ``m+1`` leaves stage 7, so that lane 3 sees its next cell.
+Stage 8 works on word ``m`` once word ``m+1`` leaves stage 7, so that lane 3 sees its next cell. A read pass therefore needs two words behind the last one it collects. Once the word that holds the middle sample of the last data bit has reached stage 0, and ``rd_valid`` is low, stage 8 has stage 0 take flush words of zero samples in place of the words that would follow, at most two, so the pass ends without them. The samples that a flush word stands in for are outside every measured context.
 
 Histogram update
 ~~~~~~~~~~~~~~~~
