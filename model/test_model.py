@@ -122,6 +122,23 @@ class Aligner(unittest.TestCase):
         with self.assertRaises(AssertionError):
             check_zero_shift(result, banks)
 
+    def test_stream_ends_with_last_data_bit(self):
+        settings = model.Settings(subphases=7, data_words=40, prbs_seed=0x2345)
+        channel = model.Channel([(5 * index) % 17 - 8 for index in range(32)], [0] * 32)
+        bits, precomp, overshoot = model.writer_codes(settings, [0x33] * 32)
+        for offset in range(4):
+            stream = model.words_of(model.read_back(bits, precomp, overshoot, channel, offset))
+            full_banks = model.Banks()
+            full = model.read_pass(stream, settings, full_banks)
+            last_word = (full.sync_cell + 1 + 4 * settings.data_length) // 4
+            ended_banks = model.Banks()
+            ended = model.read_pass(stream[:last_word + 1], settings, ended_banks)
+            self.assertEqual((ended.missed, ended.words, ended.reference, ended.latency),
+                             (full.missed, full.words, full.reference, full.latency))
+            self.assertEqual((ended_banks.shift, ended_banks.peak), (full_banks.shift, full_banks.peak))
+            with self.assertRaises(ValueError):
+                model.read_pass(stream[:last_word], settings, model.Banks())
+
     def test_timeout_without_mark(self):
         settings = model.Settings(data_words=16, sync_timeout=50)
         channel = model.Channel([0] * 32, [0] * 32)

@@ -262,10 +262,27 @@ def read_pass(stream, settings, banks, word_lag=1, timeout_margin=40):
     block_mismatches = 0
     first_match = None
 
+    # once the word that holds the last data bit's middle sample is in, flush words of zero
+    # samples stand in for the words that do not follow it, one a cycle from the cycle after
+    # that word, or from the ninth after the word behind the mark's arrives
+    def arrival(index):
+        while index >= len(cycles):
+            last_word = (data_cell + 4 * settings.data_length) // 4 if data_cell is not None else None
+            if last_word is None or len(cycles) <= last_word:
+                return None
+            cycles.append(max(cycles[-1] + 1, cycles[found_word + 1] + 9))
+            samples.extend([0] * 4)
+        return cycles[index]
+
     # stage 7 delivers word m a fixed latency after word m arrives, so stage 8
     # takes word m in the cycle of word m+1+word_lag; the constant cancels out
-    for word in range(len(cycles) - 1 - word_lag):
-        cycle = cycles[word + 1 + word_lag]
+    found_word = None
+    word = -1
+    while True:
+        word += 1
+        cycle = arrival(word + 1 + word_lag)
+        if cycle is None:
+            break
         while pending and pending[0][0] <= cycle:
             accumulator = sat16(accumulator + pending.popleft()[1])
         if first_match is not None and not result.latency and cycle >= first_match + 3:
@@ -279,6 +296,7 @@ def read_pass(stream, settings, banks, word_lag=1, timeout_margin=40):
                 seen += 1
                 if seen >= 16 and history == MARK:
                     data_cell = base + lane + 1
+                    found_word = word
                     result.sync_cell = data_cell - 1
                     result.sync_cycle = cycle
                     break
