@@ -46,19 +46,19 @@ mutate() {
   fi
 }
 
-# locator line 344: lane 1 takes its first crossing as its last
+# locator line 347: lane 1 takes its first crossing as its last
 mutate wpc_locator_first_last wpc_locator.sv '
   s/module wpc_locator #\(/module wpc_locator_mutant #(/ or die "module\n";
   s/(fraction_found\[kind\]\[lane\] <= upper_found\[)kind(\]\[lane\];)/$1(kind == 1 \&\& lane == 1) ? 0 : kind$2/
     or die "fraction_found\n";'
 
-# locator line 333: fraction_valid never reset
+# locator line 336: fraction_valid never reset
 mutate wpc_locator_fraction_valid wpc_locator.sv '
   s/module wpc_locator #\(/module wpc_locator_mutant #(/ or die "module\n";
   s/  always_ff \@\(posedge clk or negedge rst_n\) begin\n    if \(!rst_n\) begin\n      fraction_valid <= 1\x27b0;\n    end else begin\n      fraction_valid <= upper_valid;\n    end\n  end\n/  always_ff \@(posedge clk) begin\n    fraction_valid <= upper_valid;\n  end\n/
     or die "fraction_valid\n";'
 
-# aligner line 75: the held end samples load in every cycle
+# aligner line 76: the held end samples load in every cycle
 mutate wpc_aligner_end_sample wpc_aligner.sv '
   s/module wpc_aligner \(/module wpc_aligner_mutant (/ or die "module\n";
   s/      held_end_sample <= \x270;\n// or die "reset\n";
@@ -66,7 +66,7 @@ mutate wpc_aligner_end_sample wpc_aligner.sv '
   s/(\n  \/\/ sync search on the incoming word\n)/\n  always_ff \@(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      held_end_sample <= \x270;\n    end else begin\n      held_end_sample <= end_sample;\n    end\n  end\n$1/
     or die "block\n";'
 
-# the aligner as it is, for the locator mutant at line 344
+# the aligner as it is, for the locator mutant at line 347
 mutate wpc_aligner_first_last wpc_aligner.sv '
   s/module wpc_aligner \(/module wpc_aligner_mutant (/ or die "module\n";'
 
