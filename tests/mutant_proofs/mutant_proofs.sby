@@ -11,10 +11,18 @@ sequencer_ending induction
 sequencer_context induction
 sequencer_lane induction
 sequencer_bad induction
+sequencer_seed induction
+sequencer_seed_bad induction
+rd_regs_hold pdr
+rd_regs_bad pdr
+writer_seed pdr
+writer_bad pdr
 
 [options]
 mode prove
 induction: depth 6
+rd_regs_hold: multiclock on
+rd_regs_bad: multiclock on
 
 [engines]
 pdr: abc pdr
@@ -32,10 +40,18 @@ sequencer_ending: read_slang -D ENDING_UNRESET wpc_sync.sv wpc_sequencer.sv wpc_
 sequencer_context: read_slang -D CONTEXT_PARITY wpc_sync.sv wpc_sequencer.sv wpc_sequencer_context.sv sequencer_miter.sv --top sequencer_miter
 sequencer_lane: read_slang -D LANE_WRAP wpc_sync.sv wpc_sequencer.sv wpc_sequencer_lane.sv sequencer_miter.sv --top sequencer_miter
 sequencer_bad: read_slang wpc_sync.sv wpc_sequencer.sv wpc_sequencer_bad.sv sequencer_miter.sv --top sequencer_miter
+sequencer_seed: read_slang -D SEED_EVERY_CYCLE wpc_sync.sv wpc_sequencer.sv wpc_sequencer_seed.sv sequencer_miter.sv --top sequencer_miter
+sequencer_seed_bad: read_slang -D SEED_EVERY_CYCLE wpc_sync.sv wpc_sequencer.sv wpc_sequencer_seed_bad.sv sequencer_miter.sv --top sequencer_miter
+rd_regs_hold: read_slang wpc_sync.sv clock_gate_cell.sv wpc_clock_gate.sv wpc_rd_regs.sv rd_regs_hold.sv --top rd_regs_hold
+rd_regs_bad: read_slang wpc_sync.sv clock_gate_cell.sv wpc_clock_gate.sv wpc_rd_regs_bad.sv rd_regs_hold.sv --top rd_regs_hold
+writer_seed: read_slang wpc_sync.sv wpc_writer.sv wpc_writer_seed.sv writer_miter.sv --top writer_miter
+writer_bad: read_slang wpc_sync.sv wpc_writer.sv wpc_writer_bad.sv writer_miter.sv --top writer_miter
 
 # resets act at clock edges (async2sync), which holds because wpc_reset_sync asserts its
 # output at once and releases it through two flops, so a reset spans at least two clock
-# edges in func mode; in test mode the tester holds the resets through capture
+# edges in func mode; in test mode the tester holds the resets through capture.
+# The register block's tasks run the clock gates' latches and gated clocks (multiclock),
+# with the reset free at every step.
 prep -auto-top
 flatten
 memory_map
@@ -53,10 +69,16 @@ opt_clean
 ../../rtl/wpc_locator.sv
 ../../rtl/wpc_aligner.sv
 ../../rtl/wpc_sequencer.sv
+../../rtl/wpc_writer.sv
+../../rtl/wpc_rd_regs.sv
+../../rtl/wpc_clock_gate.sv
 locator_outputs.sv
 locator_miter.sv
 aligner_miter.sv
 sequencer_miter.sv
+writer_miter.sv
+rd_regs_hold.sv
+clock_gate_cell.sv
 locator_first_last: ../../build/mutant_proofs/mutants/wpc_locator_first_last.sv
 locator_fraction_valid: ../../build/mutant_proofs/mutants/wpc_locator_fraction_valid.sv
 locator_bad: ../../build/mutant_proofs/mutants/wpc_locator_bad.sv
@@ -67,3 +89,8 @@ sequencer_ending: ../../build/mutant_proofs/mutants/wpc_sequencer_ending.sv
 sequencer_context: ../../build/mutant_proofs/mutants/wpc_sequencer_context.sv
 sequencer_lane: ../../build/mutant_proofs/mutants/wpc_sequencer_lane.sv
 sequencer_bad: ../../build/mutant_proofs/mutants/wpc_sequencer_bad.sv
+sequencer_seed: ../../build/mutant_proofs/mutants/wpc_sequencer_seed.sv
+sequencer_seed_bad: ../../build/mutant_proofs/mutants/wpc_sequencer_seed_bad.sv
+rd_regs_bad: ../../build/mutant_proofs/mutants/wpc_rd_regs_bad.sv
+writer_seed: ../../build/mutant_proofs/mutants/wpc_writer_seed.sv
+writer_bad: ../../build/mutant_proofs/mutants/wpc_writer_bad.sv

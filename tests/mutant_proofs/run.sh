@@ -24,7 +24,9 @@ for tool in yosys yosys-abc yices-smt2 sby perl timeout; do
   fi
 done
 for file in "$here/mutant_proofs.sby" "$here/locator_outputs.sv" "$here/locator_miter.sv" "$here/aligner_miter.sv" \
-    "$here/sequencer_miter.sv" "$rtl/wpc_sync.sv" "$rtl/wpc_locator.sv" "$rtl/wpc_aligner.sv" "$rtl/wpc_sequencer.sv"; do
+    "$here/sequencer_miter.sv" "$here/writer_miter.sv" "$here/rd_regs_hold.sv" "$here/clock_gate_cell.sv" \
+    "$rtl/wpc_sync.sv" "$rtl/wpc_locator.sv" "$rtl/wpc_aligner.sv" "$rtl/wpc_sequencer.sv" "$rtl/wpc_writer.sv" \
+    "$rtl/wpc_rd_regs.sv" "$rtl/wpc_clock_gate.sv"; do
   if [ ! -f "$file" ]; then
     echo "FAIL mutant proofs: $file missing"
     exit 1
@@ -88,6 +90,16 @@ mutate wpc_sequencer_lane wpc_sequencer.sv '
   s/(                default: begin\n                end\n            endcase\n)(        end\n    end\n\n    \/\/ bank port)/$1            if (sweep_phase != COLLECT) begin\n                if (sweep_lane == 3\x27d4) begin\n                    sweep_lane <= 3\x27d0;\n                end else if (sweep_lane == 3\x27d3 \&\& last_bin) begin\n                    sweep_lane <= 3\x27d0;\n                end else begin\n                    sweep_lane <= sweep_lane + 3\x27d1;\n                end\n            end\n$2/
     or die "sweep_lane\n";'
 
+# sequencer line 350: the write pass seed loads in every cycle
+mutate wpc_sequencer_seed wpc_sequencer.sv '
+  s/module wpc_sequencer \(/module wpc_sequencer_mutant (/ or die "module\n";
+  s/(        if \(state == WRITE_PASS && !pass_req\) begin\n            pass_preamble_words <= preamble_words;\n            pass_data_words <= data_words;\n)            pass_prbs_seed <= prbs_seed;\n/        pass_prbs_seed <= prbs_seed;\n$1/
+    or die "pass_prbs_seed\n";'
+
+# the writer as it is, for the sequencer mutant at line 350
+mutate wpc_writer_seed wpc_writer.sv '
+  s/module wpc_writer \(/module wpc_writer_mutant (/ or die "module\n";'
+
 # mutants that the benches catch
 mutate wpc_locator_bad wpc_locator.sv '
   s/module wpc_locator #\(/module wpc_locator_mutant #(/ or die "module\n";
@@ -101,6 +113,22 @@ mutate wpc_sequencer_bad wpc_sequencer.sv '
   s/module wpc_sequencer \(/module wpc_sequencer_mutant (/ or die "module\n";
   s/code_write_en <= state == LOAD \|\| step_write;/code_write_en <= state == LOAD || !step_write;/
     or die "code_write_en\n";'
+
+# the seed mutant with the code_write_en change above, so that only the outputs differ
+mutate wpc_sequencer_seed_bad wpc_sequencer.sv '
+  s/module wpc_sequencer \(/module wpc_sequencer_mutant (/ or die "module\n";
+  s/(        if \(state == WRITE_PASS && !pass_req\) begin\n            pass_preamble_words <= preamble_words;\n            pass_data_words <= data_words;\n)            pass_prbs_seed <= prbs_seed;\n/        pass_prbs_seed <= prbs_seed;\n$1/
+    or die "pass_prbs_seed\n";
+  s/code_write_en <= state == LOAD \|\| step_write;/code_write_en <= state == LOAD || !step_write;/
+    or die "code_write_en\n";'
+
+mutate wpc_writer_bad wpc_writer.sv '
+  s/module wpc_writer \(/module wpc_writer_mutant (/ or die "module\n";
+  s/prbs_bits\[t\] = prbs\[14 - t\] \^ prbs\[13 - t\];/prbs_bits[t] = prbs[14 - t] ^ (t == 3 ? 1\x27b0 : prbs[13 - t]);/
+    or die "prbs_bits\n";'
+
+mutate wpc_rd_regs_bad wpc_rd_regs.sv '
+  s/\.enable\(config_write\[index\]\)/.enable(index == LOSS_THRESHOLD ? 1\x27b1 : config_write[index])/ or die "config_write\n";'
 
 if [ $status -ne 0 ]; then
   echo "MUTANT PROOFS FAIL"
@@ -124,7 +152,7 @@ prove() {
 
 if [ "$target" != bad ]; then
   for task in locator_outputs locator_first_last locator_fraction_valid aligner_first_last aligner_end_sample \
-      sequencer_ending sequencer_context sequencer_lane; do
+      sequencer_ending sequencer_context sequencer_lane rd_regs_hold sequencer_seed writer_seed; do
     prove "$task"
     result=$?
     if [ $result -eq 0 ]; then
@@ -137,7 +165,7 @@ if [ "$target" != bad ]; then
 fi
 
 if [ "$target" != good ]; then
-  for task in locator_bad aligner_bad sequencer_bad; do
+  for task in locator_bad aligner_bad sequencer_bad rd_regs_bad sequencer_seed_bad writer_bad; do
     prove "$task"
     result=$?
     if [ $result -eq 1 ]; then

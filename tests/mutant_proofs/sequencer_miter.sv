@@ -194,6 +194,7 @@ module sequencer_miter (
     // registers of both copies, the base of the induction
     // every register not named under a mutant below is the same in both copies
     localparam logic [2:0] IDLE = 3'd0;
+    localparam logic [2:0] WRITE_PASS = 3'd3;
     localparam logic [2:0] SUM = 3'd6;
     localparam logic [1:0] COLLECT = 2'd0;
     localparam logic [1:0] MULTIPLY = 2'd1;
@@ -220,7 +221,9 @@ module sequencer_miter (
         `SAME(clear_missed);
         `SAME(pass_preamble_words);
         `SAME(pass_data_words);
+`ifndef SEED_EVERY_CYCLE
         `SAME(pass_prbs_seed);
+`endif
         `SAME(end_done);
         `SAME(end_error);
         `SAME(sweep_phase);
@@ -362,6 +365,47 @@ module sequencer_miter (
     end
 `endif
 
+`ifdef SEED_EVERY_CYCLE
+    // the register block refuses a PRBS_SEED write while busy and loads an accepted one two
+    // cycles after its decision, and a clk_rd reset clears both it and the sequencer, so with
+    // scan_en low the seed holds while running was high two cycles before with no reset
+    // since (task rd_regs_hold)
+    logic [1:0] running_history;
+    logic [14:0] seed_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running_history <= 2'b00;
+        end else begin
+            running_history <= {running_history[0], original.running};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        seed_last <= prbs_seed;
+    end
+
+    always_comb begin
+        if (running_history[1]) begin
+            assume (prbs_seed == seed_last);
+        end
+    end
+
+    // the mutant's seed is the last cycle's, and while pass_req is high so is the original's,
+    // which it loaded in the cycle before pass_req rose
+    always_comb begin
+        assert (u_mutant.pass_prbs_seed == seed_last);
+        if (u_original.state != IDLE) begin
+            assert (u_original.running);
+        end
+        if (u_original.pass_req) begin
+            assert (u_original.state == WRITE_PASS);
+            assert (running_history == 2'b11);
+            assert (u_original.pass_prbs_seed == seed_last);
+        end
+    end
+`endif
+
     // outputs
     // the code table registers index and data in every cycle but writes an entry only with
     // the enable registered beside them (wpc_code_table), and the register block takes the
@@ -377,6 +421,13 @@ module sequencer_miter (
         if (!original.host_read_valid) begin
             compared.host_read_data = original.host_read_data;
         end
+`ifdef SEED_EVERY_CYCLE
+        // a seed that differs only while pass_req is low never reaches the writer's pins
+        // (task writer_seed)
+        if (!original.pass_req) begin
+            compared.pass_prbs_seed = original.pass_prbs_seed;
+        end
+`endif
         assert (compared == original);
     end
 
