@@ -158,7 +158,7 @@ stage  work
 10     accumulator and reference, used by stage 8 in the next cycle
 =====  ===========================================================================
 
-Stage 8 works on word ``m`` once word ``m+1`` leaves stage 7, so that lane 3 sees its next cell. A read pass therefore needs two words behind the last one it collects. Once the word that holds the middle sample of the last data bit has reached stage 0, and ``rd_valid`` is low, stage 8 has stage 0 take flush words of zero samples in place of the words that would follow, at most two, so the pass ends without them. They come one a cycle, from the cycle after that word reached stage 0 or the cycle after stage 8 found the mark, whichever is later; in a short field the mark can be found after the field has arrived, and the flush then acts as a gap of a cycle or more before the next word. The samples that a flush word stands in for are outside every measured context.
+Stage 8 works on word ``m`` once word ``m+1`` leaves stage 7, so that lane 3 sees its next cell. A read pass therefore needs two words behind the last one it collects. Once the word that holds the middle sample of the last data bit has reached stage 0, and ``rd_valid`` is low, stage 8 has stage 0 take flush words of zero samples in place of the words that would follow, at most two, so the pass ends without them. They reach stage 0 one a cycle, from the cycle after that word was there or the second cycle after stage 8 found the mark, whichever is later; in a short field the mark can be found after the field has arrived, and the flush then acts as a gap of a cycle or more before the next word. The samples that a flush word stands in for are outside every measured context.
 
 Histogram update
 ~~~~~~~~~~~~~~~~
