@@ -192,7 +192,7 @@ case                                                        outcome
 ==========================================================  ===================================================================
 ``rst_rd_n`` during a calibration                           the calibration ends: busy falls with error; the write pass, if any, aborts within three clk_wr cycles with wr_gate low; bank contents are undefined
 access to a clk_rd register while STATUS.rd_in_reset        refused in two clk_reg cycles, as a clk_reg register; it never waits for clk_rd
-access in flight when ``rst_rd_n`` falls                    refused, whether or not clk_rd had carried it out; a write that clk_rd carried out before its reset has no lasting effect because every register it reaches is reset, except CODE, which the next calibration loads again; a START or MEASURE so refused leaves busy and error low
+access in flight when ``rst_rd_n`` falls                    refused, whether or not clk_rd had carried it out; a write that clk_rd carried out before its reset has no lasting effect because every register it reaches is reset, except CODE, which the next calibration loads again; a START or MEASURE so refused leaves busy and error low. A reset that falls within the two ``clk_reg`` cycles before ``reg_ack`` rises can reach clk_reg too late to refuse it: the access then completes as accepted, and a START or MEASURE so accepted ends as under ``rst_rd_n`` during a calibration
 access on the first clk_reg cycle after ``rst_rd_n`` rises  refused: STATUS.rd_in_reset stays high for at least two clk_reg cycles after the release, until clk_reg has acknowledged the flag
 ``rst_wr_n`` during a write pass                            wr_gate falls at once; the calibration ends with error cause 3
 ``rst_wr_n`` while idle or in a read pass                   no effect on the calibration; STATUS.wr_in_reset shows it
