@@ -257,6 +257,29 @@ def loop_limit_case(subphases, word_lag, name, target, early):
     return case
 
 
+def loss_reference_case(subphases, word_lag, offset):
+    # targets far from every shift keep each word's error large, so the last collected word moves the reference
+    settings = model.Settings(subphases=subphases, data_words=40, prbs_seed=0x0F0F, loop_gain=5, loss_threshold=4,
+                              targets=[-40 & 0xFF] * 32)
+    rng = random.Random(4010)
+    channel, codes = channel_tables(rng, settings, extremes=False)
+    bits, precomp, overshoot = model.writer_codes(settings, codes)
+
+    # the channel reads data bits 40 to 47 inverted
+    first = 4 * (settings.preamble_length + 4)
+    for index in range(first + 40, first + 48):
+        bits[index] ^= 1
+    case = Case(f"loss_reference_{offset}", "data bits 40 to 47 inverted, LOOP_GAIN 5, every target -40",
+                settings, offset, MEASURE | READ_ONLY, channel, codes)
+    samples = model.read_back(bits, precomp, overshoot, channel, offset)
+    case.stream = [(True, word) for word in model.words_of(samples)]
+    run = run_measure(case, word_lag)
+    expect(run.cause == 2, f"{case.name}: pass ended with cause {run.cause}")
+    expect(run.last.reference > 0, f"{case.name}: reference {run.last.reference} did not move")
+    case.notes.append(f"sync lost after {run.last.words} words")
+    return case
+
+
 def update_distances(updates):
     last = {}
     distances = collections.Counter()
@@ -490,7 +513,8 @@ def main():
              sync_timeout_case(subphases, lag), same_bin_case(subphases, lag), calibrate_case(subphases, lag),
              calibrate_limits_case(subphases, lag), pulses_case(subphases, lag),
              loop_limit_case(subphases, lag, "loop_high", -128, False),
-             loop_limit_case(subphases, lag, "loop_low", 127, True)]
+             loop_limit_case(subphases, lag, "loop_low", 127, True),
+             loss_reference_case(subphases, lag, 0), loss_reference_case(subphases, lag, 1)]
     cases += [locate_case(value, tables, lag) for value in UNIT_SUBPHASES if value != subphases]
 
     # the folder is rewritten whole, so that a case of an earlier setting cannot remain
