@@ -49,7 +49,9 @@
       "+test=sync",
       "+test=passes",
       "+test=calibrate",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=field_end",
+      "+test=loss_reference"
     ]
   },
   "spec": "doc/spec.rst",

@@ -682,28 +682,32 @@ module gumi_wpc_tb;
     return value;
   endfunction
 
+  function automatic logic [23:0] channel_word(input int index);
+    int k;
+    int sample;
+    logic [23:0] word;
+    for (int lane = 0; lane < 4; lane++) begin
+      k = 4 * index + lane - 32 - channel_offset;
+      sample = channel_sample(k);
+      if (channel_invert_from >= 0 && k >= channel_invert_from) begin
+        sample = sample == -32 ? 31 : -sample;
+      end
+      word[6 * lane +: 6] = sample[5:0];
+    end
+    return word;
+  endfunction
+
   // read-back starts 16 to 39 clk_rd cycles after wr_gate falls
   function automatic void queue_playback();
     int words;
     int delay;
-    int k;
-    int sample;
-    logic [23:0] word;
     words = field_bit.size() / 4 + 16;
     delay = 16 + (fields_done * 7) % 23;
     for (int d = 0; d < delay; d++) begin
       play_queue.push_back(25'h0);
     end
     for (int w = 0; w < words; w++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        k = 4 * w + lane - 32 - channel_offset;
-        sample = channel_sample(k);
-        if (channel_invert_from >= 0 && k >= channel_invert_from) begin
-          sample = sample == -32 ? 31 : -sample;
-        end
-        word[6 * lane +: 6] = sample[5:0];
-      end
-      play_queue.push_back({1'b1, word});
+      play_queue.push_back({1'b1, channel_word(w)});
     end
   endfunction
 
@@ -2147,6 +2151,222 @@ module gumi_wpc_tb;
     check(differences == 0, $sformatf("%0d lane 0 bank words are not three times the single pass", differences));
   endtask
 
+  localparam int FIELD_END_LIMIT = 100;
+
+  // read-backs that stop at the end of the field
+  logic [31:0] field_figures [6];
+  logic [31:0] field_reference [6];
+  int field_words [$];
+  logic [31:0] field_counts [$];
+  logic [31:0] field_reference_counts [$];
+
+  function automatic string figure_name(input int index);
+    case (index)
+      0: return "MISSED";
+      1: return "DATA_WORD_COUNT";
+      2: return "DATA_CYCLES";
+      3: return "LOOP_LATENCY";
+      4: return "REFERENCE";
+      default: return "SEQ_STATUS";
+    endcase
+  endfunction
+
+  // every shift and peak word of each lane and context that the data bits first to last can reach
+  function automatic void list_field_words(input int data_cell, input int first, input int last);
+    bit listed [int];
+    int n;
+    int lane;
+    int index;
+    int entry;
+    field_words.delete();
+    for (int i = first < 0 ? 0 : first; i <= last; i++) begin
+      n = data_cell - 32 - channel_offset + i;
+      if (expected_bit(n) == expected_bit(n - 1)) begin
+        continue;
+      end
+      lane = (data_cell + i) % 4;
+      index = expected_context(n);
+      for (int bin = 0; bin < 24; bin++) begin
+        entry = bin < 16 ? lane << 10 | index << 4 | bin : lane << 10 | 1 << 9 | index << 3 | (bin - 16);
+        if (!listed.exists(entry)) begin
+          listed[entry] = 1'b1;
+          field_words.push_back(entry);
+        end
+      end
+    end
+  endfunction
+
+  task automatic read_field_results();
+    logic [31:0] value;
+    read_register(MISSED, field_figures[0]);
+    read_register(DATA_WORD_COUNT, field_figures[1]);
+    read_register(DATA_CYCLES, field_figures[2]);
+    read_register(LOOP_LATENCY, field_figures[3]);
+    read_register(REFERENCE, field_figures[4]);
+    read_register(SEQ_STATUS, field_figures[5]);
+    field_counts.delete();
+    foreach (field_words[entry]) begin
+      write_register(BANK_ADDR, field_words[entry]);
+      read_register(BANK_DATA, value);
+      field_counts.push_back(value);
+    end
+  endtask
+
+  // the bench writes the field itself, since READ_ONLY runs no write pass
+  task automatic record_expected_field();
+    field_bit.delete();
+    field_precomp.delete();
+    field_overshoot.delete();
+    for (int w = 0; w < expect_length / 4; w++) begin
+      record_word(w);
+    end
+  endtask
+
+  // plays words 0 to words - 1 of the read-back at full rate and counts the clk_rd edges
+  // from the one that samples word last until stat_busy falls, -1 when it stays high
+  task automatic run_field_pass(input int words, input int last, input int limit, output int cycles);
+    int pass_number;
+    bit armed;
+    int base;
+    issue(MEASURE | READ_ONLY);
+    record_expected_field();
+    wait_read_pass(-1, pass_number, armed);
+    check(armed, "field_end: read pass never armed");
+    base = play_count;
+    for (int w = 0; w < words; w++) begin
+      play_queue.push_back({1'b1, channel_word(w)});
+    end
+    wait (play_count == base + last + 1);
+    cycles = 0;
+    while (stat_busy === 1'b1 && cycles <= limit) begin
+      @(posedge clk_rd);
+      cycles++;
+    end
+    if (stat_busy === 1'b1) begin
+      cycles = -1;
+    end
+  endtask
+
+  task automatic field_end_case(input int data_words, input int preamble, input int offset, input int seed);
+    int data_cell;
+    int last_word;
+    int first_bit;
+    int cycles;
+    int reference_cycles;
+    int transitions;
+    longint shift_sum;
+    longint peak_sum;
+    bit short_field;
+    bit ended;
+    string name;
+    configure(1, 4, preamble, data_words, seed, 'hFFFF, 16, 16);
+    channel_offset = offset;
+    short_field = cfg_data_words < 8;
+    data_cell = 4 * ((cfg_preamble < 4 ? 4 : cfg_preamble) + 4) + 32 + offset;
+    last_word = (data_cell + 4 * cfg_data_words) / 4;
+    name = $sformatf("field_end DATA_WORDS %0d PREAMBLE_WORDS %0d offset %0d", cfg_data_words, cfg_preamble, offset);
+
+    // a short field is checked whole, a longer one at its last measured bits
+    build_expected_field(cfg_preamble, cfg_data_words, cfg_seed);
+    first_bit = short_field ? 0 : 4 * cfg_data_words - 10;
+    list_field_words(data_cell, first_bit, 4 * cfg_data_words - 3);
+    transitions = 0;
+    for (int n = data_cell - 32 - offset + first_bit; n <= data_cell - 32 - offset + 4 * cfg_data_words - 3; n++) begin
+      if (expected_bit(n) != expected_bit(n - 1)) begin
+        transitions++;
+      end
+    end
+
+    // a reference run with more valid words after the field, then the read-back that ends with
+    // the word holding the middle sample of the last data bit
+    for (int run = short_field ? 1 : 0; run < 2; run++) begin
+      run_field_pass(run == 0 ? last_word + 13 : last_word + 1, last_word, run == 0 ? 400 : FIELD_END_LIMIT, cycles);
+      ended = cycles >= 0;
+      if (run == 0) begin
+        reference_cycles = cycles;
+      end else begin
+        check(ended, $sformatf("%s: read pass still running %0d clk_rd cycles after word %0d, which holds the last data bit's middle sample (a read pass measures data bits 0 to 4 * DATA_WORDS - 3 and needs no word after the field)",
+                               name, FIELD_END_LIMIT, last_word));
+        $display("%s: stat_busy fell %0d clk_rd cycles after the last word of the field%s", name, cycles,
+                 short_field ? "" : $sformatf(", %0d with more words", reference_cycles));
+      end
+      if (!ended) begin
+        play_queue.push_back({1'b1, channel_word(last_word + 1)});
+        play_queue.push_back({1'b1, channel_word(last_word + 2)});
+      end
+      finish_command(CAUSE_NONE, 50);
+      read_field_results();
+      shift_sum = 0;
+      peak_sum = 0;
+      foreach (field_words[entry]) begin
+        if ((field_words[entry] >> 9 & 1) == 0) begin
+          shift_sum += field_counts[entry];
+        end else begin
+          peak_sum += field_counts[entry];
+        end
+      end
+      if (run == 0) begin
+        field_reference = field_figures;
+        field_reference_counts = field_counts;
+        check(shift_sum >= transitions && peak_sum >= transitions,
+              $sformatf("%s: with more words after the field the banks hold %0d shift and %0d peak counts for the %0d transitions of the last measured bits",
+                        name, shift_sum, peak_sum, transitions));
+      end
+    end
+    if (!ended) begin
+      return;
+    end
+
+    // a short field counts every measured transition
+    if (short_field) begin
+      check(field_figures[0] === 32'h0 && shift_sum == transitions && peak_sum == transitions,
+            $sformatf("%s: banks count %0d shift and %0d peak updates with MISSED %0d and DATA_WORD_COUNT %0d, the field has %0d measured transitions",
+                      name, shift_sum, peak_sum, field_figures[0], field_figures[1], transitions));
+      return;
+    end
+
+    // full rate gives the same figures with or without words after the field
+    for (int index = 0; index < 6; index++) begin
+      check(field_figures[index] === field_reference[index],
+            $sformatf("%s: %s 0x%08h, 0x%08h when more words follow the field", name, figure_name(index),
+                      field_figures[index], field_reference[index]));
+    end
+    foreach (field_words[entry]) begin
+      check(field_counts[entry] === field_reference_counts[entry],
+            $sformatf("%s: lane %0d %s word 0x%03h holds %0d, %0d when more words follow the field", name,
+                      field_words[entry] >> 10, (field_words[entry] >> 9 & 1) != 0 ? "peak" : "shift", field_words[entry] & 'h1FF,
+                      field_counts[entry], field_reference_counts[entry]));
+    end
+  endtask
+
+  task automatic test_field_end();
+    int cases [12][4] = '{'{8, 4, 0, 'h1C3A}, '{8, 9, 2, 'h6D1F}, '{10, 16, 1, 'h2B77}, '{13, 6, 3, 'h0F0F},
+                          '{19, 5, 0, 'h4A5B}, '{26, 12, 2, 'h7123}, '{33, 4, 3, 'h3C3C}, '{40, 7, 1, 'h5E21},
+                          '{40, 16, 0, 'h1111}, '{2, 4, 1, 'h2468}, '{3, 8, 3, 'h1357}, '{2, 11, 2, 'h0BAD}};
+    start_up();
+    default_channel();
+    set_measure_codes();
+    foreach (cases[index]) begin
+      field_end_case(cases[index][0], cases[index][1], cases[index][2], cases[index][3]);
+    end
+  endtask
+
+  // sync loss: REFERENCE from the model, which takes every collected word
+  task automatic test_loss_reference();
+    logic [31:0] value;
+    string name;
+    start_up();
+    for (int offset = 0; offset < 2; offset++) begin
+      name = $sformatf("loss_reference_%0d", offset);
+      write_register(STATUS, 32'h6);
+      run_case(name, 1, 1'b0);
+      read_register(REFERENCE, value);
+      check(value[7:0] === case_params[142][7:0],
+            $sformatf("case %s: REFERENCE %0d after the sync loss, %0d after the last of the %0d collected words (the accumulator takes the error of every word that the pass collects, the last one included)",
+                      name, signed8(value), signed8(case_params[142]), case_params[141]));
+    end
+  endtask
+
   initial begin
     #0.5;
     $display("run %s, clk_rd %0.3f ns, clk_wr %0.3f ns", test_name, period_ns, write_period_ns);
@@ -2162,6 +2382,8 @@ module gumi_wpc_tb;
       end
       "sync": test_sync();
       "passes": test_passes();
+      "field_end": test_field_end();
+      "loss_reference": test_loss_reference();
       "calibrate": begin
         start_up();
         queue_case("calibrate", 0, 1'b1);
