@@ -332,6 +332,7 @@ module gumi_wpc_tb;
   end
 
   always @(negedge rst_reg_n) begin
+    previous_busy = 1'b0;
     if (started) begin
       #1.0;
       check(reg_ack === 1'b0 && stat_busy === 1'b0 && stat_done === 1'b0 && stat_error === 1'b0,
@@ -1786,6 +1787,7 @@ module gumi_wpc_tb;
     reset_config();
     run_start(300);
     expect_golden("calibration after rst_rd_n");
+    test_refused_command();
   endtask
 
   // rst_wr_n alone
@@ -2010,6 +2012,7 @@ module gumi_wpc_tb;
     // clean calibration afterwards
     run_start(300);
     expect_golden("calibration after rst_reg_n");
+    test_status_after_reg_reset();
   endtask
 
   // sync search, timeout and loss
@@ -2365,6 +2368,159 @@ module gumi_wpc_tb;
             $sformatf("case %s: REFERENCE %0d after the sync loss, %0d after the last of the %0d collected words (the accumulator takes the error of every word that the pass collects, the last one included)",
                       name, signed8(value), signed8(case_params[142]), case_params[141]));
     end
+  endtask
+
+  // STATUS on the first access after rst_reg_n while a MEASURE runs
+  task automatic test_status_after_reg_reset();
+    realtime widths [10] = '{3.0, 9.0, 24.0, 31.0, 52.0, 77.0, 140.0, 310.0, 760.0, 1700.0};
+    logic [31:0] status;
+    realtime width;
+    int edges;
+    int failures;
+    bit ok;
+    channel_mute = 1'b1;
+    configure(1, 4, 16, 64, 'h0ACE, 0, 16, 16);
+    issue(MEASURE | READ_ONLY);
+    failures = 0;
+    for (int point = 0; point < 30; point++) begin
+      width = widths[point % 10];
+      edges = 1 + point / 10;
+      @(negedge clk_reg);
+      #(1.3 + (point * 13) % 47);
+      rst_reg_n = 1'b0;
+      #(width);
+      rst_reg_n = 1'b1;
+
+      // edges counts the rising clk_reg edges after the release; the domain leaves reset on the second
+      repeat (edges) @(posedge clk_reg);
+      @(negedge clk_reg);
+      access_at(1'b0, STATUS, 32'h0, status, 1'b1);
+      ok = !access_lost && access_cycles <= 8 && status === 32'h1;
+      @(negedge clk_reg);
+      ok &= stat_busy === 1'b1 && stat_done === 1'b0 && stat_error === 1'b0;
+      if (!ok) begin
+        failures++;
+        if (failures <= 4) begin
+          error($sformatf("STATUS 0x%02h in %0d clk_reg cycles, then stat_busy %b, on the first read %0d clk_reg edges after a %0.0f ns rst_reg_n while a MEASURE runs; 0x01 and busy expected",
+                          status, access_cycles, stat_busy, edges, width));
+        end
+      end
+    end
+    check(failures == 0, $sformatf("%0d of 30 first reads after rst_reg_n did not show busy while a MEASURE runs (STATUS is rebuilt after the reset with busy from the synchronized running level)",
+                                   failures));
+    write_register(CONTROL, ABORT);
+    finish_command(CAUSE_ABORT, 50);
+    write_register(STATUS, 32'h4);
+    channel_mute = 1'b0;
+  endtask
+
+  // a START or MEASURE that rst_rd_n refuses in flight, the first since rst_reg_n
+  bit quiet_watch = 1'b0;
+  bit quiet_broken = 1'b0;
+  realtime quiet_time = 0.0;
+
+  always @(stat_busy or stat_error) begin
+    if (quiet_watch && !quiet_broken && (stat_busy !== 1'b0 || stat_error !== 1'b0)) begin
+      quiet_broken = 1'b1;
+      quiet_time = $realtime;
+    end
+  end
+
+  task automatic test_refused_command();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] command;
+    realtime request_time;
+    realtime duration;
+    bit in_flight;
+    int base;
+    int points;
+    int accepted;
+    int failures;
+    string what;
+    channel_mute = 1'b1;
+
+    // a clk_rd access as the first after rst_reg_n, to find the span of the sweep
+    @(negedge clk_reg);
+    #5.0;
+    rst_reg_n = 1'b0;
+    repeat (2) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    repeat (3) @(negedge clk_reg);
+    fork
+      access_at(1'b0, PASS_CONFIG, 32'h0, value, 1'b0);
+      begin
+        wait (reg_req === 1'b1);
+        request_time = $realtime;
+        wait (reg_ack === 1'b1);
+        duration = $realtime - request_time;
+      end
+    join
+    $display("refused_command: a clk_rd access after rst_reg_n is acknowledged %0.1f ns after the request", duration);
+
+    // each point follows a rst_reg_n pulse, so that no command has been accepted since
+    points = 0;
+    accepted = 0;
+    failures = 0;
+    for (int delay = 2; delay < duration; delay += 6) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        command = kind == 0 ? START : MEASURE;
+        what = kind == 0 ? "START" : "MEASURE";
+        @(negedge clk_reg);
+        #5.0;
+        rst_reg_n = 1'b0;
+        repeat (2) @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+        repeat (3) @(negedge clk_reg);
+        base = fields_started;
+        quiet_broken = 1'b0;
+        quiet_watch = 1'b1;
+        in_flight = 1'b0;
+        fork
+          access_at(1'b1, CONTROL, command, value, 1'b0);
+          begin
+            wait (reg_req === 1'b1);
+            #(delay * 1.0);
+            in_flight = reg_req === 1'b1 && reg_ack === 1'b0;
+            rst_rd_n = 1'b0;
+            #8.0;
+            rst_rd_n = 1'b1;
+          end
+        join
+        wait_flags_clear("refused_command");
+        read_register(STATUS, status);
+        quiet_watch = 1'b0;
+        if (trace) begin
+          $display("refused_command: %s, rst_rd_n %0d ns into the access, in flight %b: STATUS 0x%02h, stat_busy or stat_error %b at %0.1f ns",
+                   what, delay, in_flight, status, quiet_broken, quiet_time);
+        end
+        if (in_flight && status[3] !== 1'b1) begin
+          accepted++;
+          $display("refused_command: %s taken as accepted with rst_rd_n %0d ns into the access: STATUS 0x%02h", what, delay, status);
+        end else if (in_flight) begin
+          points++;
+          if (status !== 32'h8 || quiet_broken || fields_started != base) begin
+            failures++;
+            if (failures <= 4) begin
+              error($sformatf("%s refused by rst_rd_n %0d ns into the access: STATUS 0x%02h, 0x08 expected; stat_busy or stat_error %s; %0d write passes",
+                              what, delay, status, quiet_broken ? $sformatf("rose at %0.1f ns", quiet_time) : "stayed low",
+                              fields_started - base));
+            end
+          end
+        end
+        if (stat_busy === 1'b1) begin
+          write_register(CONTROL, ABORT);
+          wait_end(50);
+        end
+        write_register(STATUS, 32'hE);
+      end
+    end
+    check(points >= 40 && failures == 0,
+          $sformatf("%0d of %0d commands refused in flight by rst_rd_n left a trace (a refused write has no effect, and busy rises only when a START or MEASURE is accepted)",
+                    failures, points));
+    reset_shadows();
+    flush_channel();
+    channel_mute = 1'b0;
   endtask
 
   initial begin
