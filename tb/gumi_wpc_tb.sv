@@ -2225,9 +2225,10 @@ module gumi_wpc_tb;
     end
   endtask
 
-  // plays words 0 to words - 1 of the read-back at full rate and counts the clk_rd edges
-  // from the one that samples word last until stat_busy falls, -1 when it stays high
-  task automatic run_field_pass(input int words, input int last, input int limit, output int cycles);
+  // plays words 0 to words - 1 of the read-back at full rate, with gap idle cycles after word last,
+  // and counts the clk_rd edges from the one that samples word last until stat_busy falls, -1 when
+  // it stays high
+  task automatic run_field_pass(input int words, input int last, input int gap, input int limit, output int cycles);
     int pass_number;
     bit armed;
     int base;
@@ -2238,6 +2239,9 @@ module gumi_wpc_tb;
     base = play_count;
     for (int w = 0; w < words; w++) begin
       play_queue.push_back({1'b1, channel_word(w)});
+      if (w == last) begin
+        repeat (gap) play_queue.push_back(25'h0);
+      end
     end
     wait (play_count == base + last + 1);
     cycles = 0;
@@ -2253,6 +2257,7 @@ module gumi_wpc_tb;
   task automatic field_end_case(input int data_words, input int preamble, input int offset, input int seed);
     int data_cell;
     int last_word;
+    int flush_gap;
     int first_bit;
     int cycles;
     int reference_cycles;
@@ -2262,11 +2267,17 @@ module gumi_wpc_tb;
     bit short_field;
     bit ended;
     string name;
+    string rule;
     configure(1, 4, preamble, data_words, seed, 'hFFFF, 16, 16);
     channel_offset = offset;
     short_field = cfg_data_words < 8;
     data_cell = 4 * ((cfg_preamble < 4 ? 4 : cfg_preamble) + 4) + 32 + offset;
     last_word = (data_cell + 4 * cfg_data_words) / 4;
+
+    // the first flush word comes one cycle after word last_word, or nine after the word behind
+    // the one in which stage 8 finds the mark, whichever is later; the reference's next word waits as long
+    flush_gap = (data_cell + 3) / 4 + 8 - last_word;
+    flush_gap = flush_gap < 0 ? 0 : flush_gap;
     name = $sformatf("field_end DATA_WORDS %0d PREAMBLE_WORDS %0d offset %0d", cfg_data_words, cfg_preamble, offset);
 
     // a short field is checked whole, a longer one at its last measured bits
@@ -2280,10 +2291,11 @@ module gumi_wpc_tb;
       end
     end
 
-    // a reference run with more valid words after the field, then the read-back that ends with
-    // the word holding the middle sample of the last data bit
+    // a reference run whose words after the field come where the flush words would, then the
+    // read-back that ends with the word holding the middle sample of the last data bit
     for (int run = short_field ? 1 : 0; run < 2; run++) begin
-      run_field_pass(run == 0 ? last_word + 13 : last_word + 1, last_word, run == 0 ? 400 : FIELD_END_LIMIT, cycles);
+      run_field_pass(run == 0 ? last_word + 13 : last_word + 1, last_word, run == 0 ? flush_gap : 0,
+                     run == 0 ? 400 : FIELD_END_LIMIT, cycles);
       ended = cycles >= 0;
       if (run == 0) begin
         reference_cycles = cycles;
@@ -2291,7 +2303,7 @@ module gumi_wpc_tb;
         check(ended, $sformatf("%s: read pass still running %0d clk_rd cycles after word %0d, which holds the last data bit's middle sample (a read pass measures data bits 0 to 4 * DATA_WORDS - 3 and needs no word after the field)",
                                name, FIELD_END_LIMIT, last_word));
         $display("%s: stat_busy fell %0d clk_rd cycles after the last word of the field%s", name, cycles,
-                 short_field ? "" : $sformatf(", %0d with more words", reference_cycles));
+                 short_field ? "" : $sformatf(", %0d with more words after %0d idle cycles", reference_cycles, flush_gap));
       end
       if (!ended) begin
         play_queue.push_back({1'b1, channel_word(last_word + 1)});
@@ -2328,24 +2340,25 @@ module gumi_wpc_tb;
       return;
     end
 
-    // full rate gives the same figures with or without words after the field
+    // flush words stand in for words that come in their cycles
+    rule = $sformatf("when words %0d on come in the flush words' cycles, %0d idle after word %0d (flush words come one a cycle from the cycle after the last data bit's word or the ninth cycle after word %0d, the one behind the word in which the mark is found, whichever is later)",
+                     last_word + 1, flush_gap, last_word, (data_cell + 3) / 4);
     for (int index = 0; index < 6; index++) begin
       check(field_figures[index] === field_reference[index],
-            $sformatf("%s: %s 0x%08h, 0x%08h when more words follow the field", name, figure_name(index),
-                      field_figures[index], field_reference[index]));
+            $sformatf("%s: %s 0x%08h, 0x%08h %s", name, figure_name(index), field_figures[index], field_reference[index], rule));
     end
     foreach (field_words[entry]) begin
       check(field_counts[entry] === field_reference_counts[entry],
-            $sformatf("%s: lane %0d %s word 0x%03h holds %0d, %0d when more words follow the field", name,
+            $sformatf("%s: lane %0d %s word 0x%03h holds %0d, %0d %s", name,
                       field_words[entry] >> 10, (field_words[entry] >> 9 & 1) != 0 ? "peak" : "shift", field_words[entry] & 'h1FF,
-                      field_counts[entry], field_reference_counts[entry]));
+                      field_counts[entry], field_reference_counts[entry], rule));
     end
   endtask
 
   task automatic test_field_end();
-    int cases [13][4] = '{'{8, 4, 0, 'h1C3A}, '{8, 9, 2, 'h6D1F}, '{8, 9, 1, 'h2C39}, '{10, 16, 1, 'h2B77}, '{13, 6, 3, 'h0F0F},
-                          '{19, 5, 0, 'h4A5B}, '{26, 12, 2, 'h7123}, '{33, 4, 3, 'h3C3C}, '{40, 7, 1, 'h5E21},
-                          '{40, 16, 0, 'h1111}, '{2, 4, 1, 'h2468}, '{3, 8, 3, 'h1357}, '{2, 11, 2, 'h0BAD}};
+    int cases [15][4] = '{'{8, 4, 0, 'h1C3A}, '{8, 9, 2, 'h6D1F}, '{8, 9, 1, 'h2C39}, '{8, 6, 3, 'h3A5C}, '{8, 13, 1, 'h61E2},
+                          '{10, 16, 1, 'h2B77}, '{13, 6, 3, 'h0F0F}, '{19, 5, 0, 'h4A5B}, '{26, 12, 2, 'h7123}, '{33, 4, 3, 'h3C3C},
+                          '{40, 7, 1, 'h5E21}, '{40, 16, 0, 'h1111}, '{2, 4, 1, 'h2468}, '{3, 8, 3, 'h1357}, '{2, 11, 2, 'h0BAD}};
     start_up();
     default_channel();
     set_measure_codes();
