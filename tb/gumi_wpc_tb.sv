@@ -724,7 +724,8 @@ module gumi_wpc_tb;
         field_precomp.delete();
         field_overshoot.delete();
         fields_started++;
-        if (started && !command_active) begin
+        // the reset sweep checks the write passes of each point itself
+        if (started && !command_active && !quiet_watch) begin
           error("wr_gate rose with no command running");
         end
       end
@@ -2427,28 +2428,54 @@ module gumi_wpc_tb;
     channel_mute = 1'b0;
   endtask
 
-  // a START or MEASURE that rst_rd_n refuses in flight, the first since rst_reg_n
+  // a START or MEASURE meeting rst_rd_n in flight, the first since rst_reg_n
   bit quiet_watch = 1'b0;
   bit quiet_broken = 1'b0;
   realtime quiet_time = 0.0;
+  bit ack_seen = 1'b0;
+  realtime ack_time = 0.0;
+  bit busy_after_ack = 1'b0;
+  bit busy_fell = 1'b0;
+  bit fell_with_error = 1'b0;
 
-  always @(stat_busy or stat_error) begin
+  always @(stat_busy or stat_error or reg_ack) begin
     if (quiet_watch && !quiet_broken && (stat_busy !== 1'b0 || stat_error !== 1'b0)) begin
       quiet_broken = 1'b1;
       quiet_time = $realtime;
     end
+    if (quiet_watch && !ack_seen && reg_ack === 1'b1) begin
+      ack_seen = 1'b1;
+      ack_time = $realtime;
+    end
+    if (quiet_watch && ack_seen && stat_busy === 1'b1) begin
+      busy_after_ack = 1'b1;
+    end
+  end
+
+  // busy falling, sampled as the host samples it
+  always @(negedge clk_reg) begin
+    if (quiet_watch && busy_after_ack && !busy_fell && stat_busy === 1'b0) begin
+      busy_fell = 1'b1;
+      fell_with_error = stat_error === 1'b1 && stat_done === 1'b0;
+    end
   end
 
   task automatic test_refused_command();
+    localparam realtime LATE_WINDOW = 100.0;
     logic [31:0] value;
     logic [31:0] status;
     logic [31:0] command;
     realtime request_time;
     realtime duration;
+    realtime reset_time;
+    realtime lead;
+    realtime widest;
     bit in_flight;
+    bit ok;
     int base;
     int points;
     int accepted;
+    int accepted_limit;
     int failures;
     string what;
     channel_mute = 1'b1;
@@ -2475,6 +2502,7 @@ module gumi_wpc_tb;
     points = 0;
     accepted = 0;
     failures = 0;
+    widest = 0.0;
     for (int delay = 2; delay < duration; delay += 6) begin
       for (int kind = 0; kind < 2; kind++) begin
         command = kind == 0 ? START : MEASURE;
@@ -2487,6 +2515,10 @@ module gumi_wpc_tb;
         repeat (3) @(negedge clk_reg);
         base = fields_started;
         quiet_broken = 1'b0;
+        ack_seen = 1'b0;
+        busy_after_ack = 1'b0;
+        busy_fell = 1'b0;
+        fell_with_error = 1'b0;
         quiet_watch = 1'b1;
         in_flight = 1'b0;
         fork
@@ -2495,32 +2527,55 @@ module gumi_wpc_tb;
             wait (reg_req === 1'b1);
             #(delay * 1.0);
             in_flight = reg_req === 1'b1 && reg_ack === 1'b0;
+            reset_time = $realtime;
             rst_rd_n = 1'b0;
             #8.0;
             rst_rd_n = 1'b1;
           end
         join
+
+        // an accepted command must end by itself
+        for (int cycles = 0; cycles < 40 && stat_busy !== 1'b0; cycles++) begin
+          @(negedge clk_reg);
+        end
+        @(negedge clk_reg);
         wait_flags_clear("refused_command");
         read_register(STATUS, status);
         quiet_watch = 1'b0;
+        lead = ack_time - reset_time;
         if (trace) begin
-          $display("refused_command: %s, rst_rd_n %0d ns into the access, in flight %b: STATUS 0x%02h, stat_busy or stat_error %b at %0.1f ns",
-                   what, delay, in_flight, status, quiet_broken, quiet_time);
+          $display("refused_command: %s, rst_rd_n %0d ns into the access and %0.1f ns before reg_ack: STATUS 0x%02h, stat_busy or stat_error %b at %0.1f ns, busy after the acknowledge %b, fell with error %b, %0d write passes",
+                   what, delay, lead, status, quiet_broken, quiet_time, busy_after_ack, fell_with_error, fields_started - base);
         end
-        if (in_flight && status[3] !== 1'b1) begin
-          accepted++;
-          $display("refused_command: %s taken as accepted with rst_rd_n %0d ns into the access: STATUS 0x%02h", what, delay, status);
-        end else if (in_flight) begin
+
+        // refused: no trace
+        if (status[3] === 1'b1) begin
           points++;
-          if (status !== 32'h8 || quiet_broken || fields_started != base) begin
+          ok = in_flight && status === 32'h8 && !quiet_broken && fields_started == base;
+          if (!ok) begin
             failures++;
             if (failures <= 4) begin
-              error($sformatf("%s refused by rst_rd_n %0d ns into the access: STATUS 0x%02h, 0x08 expected; stat_busy or stat_error %s; %0d write passes",
-                              what, delay, status, quiet_broken ? $sformatf("rose at %0.1f ns", quiet_time) : "stayed low",
-                              fields_started - base));
+              error($sformatf("%s refused by rst_rd_n %0d ns into the access, %0.1f ns before reg_ack: STATUS 0x%02h, 0x08 expected; stat_busy or stat_error %s; %0d write passes (a refused write has no effect, and busy rises only when a START or MEASURE is accepted)",
+                              what, delay, lead, status,
+                              quiet_broken ? $sformatf("rose at %0.1f ns", quiet_time) : "stayed low", fields_started - base));
+            end
+          end
+
+        // accepted late: the calibration ends as under rst_rd_n
+        end else begin
+          accepted++;
+          ok = status === 32'h4 && busy_after_ack && busy_fell && fell_with_error && stat_busy === 1'b0 && wr_gate === 1'b0
+               && lead <= LATE_WINDOW;
+          widest = lead > widest ? lead : widest;
+          if (!ok) begin
+            failures++;
+            if (failures <= 4) begin
+              error($sformatf("%s accepted with rst_rd_n %0.1f ns before reg_ack: STATUS 0x%02h, busy after the acknowledge %b, busy fell %b with error %b, stat_busy %b, wr_gate %b (an access is accepted only when rst_rd_n falls within %0.0f ns before reg_ack, and the calibration then ends as under rst_rd_n: busy falls with error, STATUS 0x04 once the in-reset flags clear)",
+                              what, lead, status, busy_after_ack, busy_fell, fell_with_error, stat_busy, wr_gate, LATE_WINDOW));
             end
           end
         end
+
         if (stat_busy === 1'b1) begin
           write_register(CONTROL, ABORT);
           wait_end(50);
@@ -2528,9 +2583,15 @@ module gumi_wpc_tb;
         write_register(STATUS, 32'hE);
       end
     end
-    check(points >= 40 && failures == 0,
-          $sformatf("%0d of %0d commands refused in flight by rst_rd_n left a trace (a refused write has no effect, and busy rises only when a START or MEASURE is accepted)",
-                    failures, points));
+
+    $display("refused_command: %0d commands refused, %0d accepted with rst_rd_n up to %0.1f ns before reg_ack",
+             points, accepted, widest);
+
+    // two commands at each delay, 6 ns apart
+    accepted_limit = 2 * (int'(LATE_WINDOW) / 6 + 1);
+    check(points >= 40 && accepted <= accepted_limit && failures == 0,
+          $sformatf("%0d of %0d points with rst_rd_n across a START or MEASURE in flight had another outcome; %0d refused, %0d accepted (at most %0d, the points within %0.0f ns before reg_ack)",
+                    failures, points + accepted, points, accepted, accepted_limit, LATE_WINDOW));
     reset_shadows();
     flush_channel();
     channel_mute = 1'b0;
