@@ -332,6 +332,7 @@ module gumi_wpc_tb;
   end
 
   always @(negedge rst_reg_n) begin
+    previous_busy = 1'b0;
     if (started) begin
       #1.0;
       check(reg_ack === 1'b0 && stat_busy === 1'b0 && stat_done === 1'b0 && stat_error === 1'b0,
@@ -682,28 +683,32 @@ module gumi_wpc_tb;
     return value;
   endfunction
 
+  function automatic logic [23:0] channel_word(input int index);
+    int k;
+    int sample;
+    logic [23:0] word;
+    for (int lane = 0; lane < 4; lane++) begin
+      k = 4 * index + lane - 32 - channel_offset;
+      sample = channel_sample(k);
+      if (channel_invert_from >= 0 && k >= channel_invert_from) begin
+        sample = sample == -32 ? 31 : -sample;
+      end
+      word[6 * lane +: 6] = sample[5:0];
+    end
+    return word;
+  endfunction
+
   // read-back starts 16 to 39 clk_rd cycles after wr_gate falls
   function automatic void queue_playback();
     int words;
     int delay;
-    int k;
-    int sample;
-    logic [23:0] word;
     words = field_bit.size() / 4 + 16;
     delay = 16 + (fields_done * 7) % 23;
     for (int d = 0; d < delay; d++) begin
       play_queue.push_back(25'h0);
     end
     for (int w = 0; w < words; w++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        k = 4 * w + lane - 32 - channel_offset;
-        sample = channel_sample(k);
-        if (channel_invert_from >= 0 && k >= channel_invert_from) begin
-          sample = sample == -32 ? 31 : -sample;
-        end
-        word[6 * lane +: 6] = sample[5:0];
-      end
-      play_queue.push_back({1'b1, word});
+      play_queue.push_back({1'b1, channel_word(w)});
     end
   endfunction
 
@@ -719,7 +724,8 @@ module gumi_wpc_tb;
         field_precomp.delete();
         field_overshoot.delete();
         fields_started++;
-        if (started && !command_active) begin
+        // the reset sweep checks the write passes of each point itself
+        if (started && !command_active && !quiet_watch) begin
           error("wr_gate rose with no command running");
         end
       end
@@ -1782,6 +1788,7 @@ module gumi_wpc_tb;
     reset_config();
     run_start(300);
     expect_golden("calibration after rst_rd_n");
+    test_refused_command();
   endtask
 
   // rst_wr_n alone
@@ -2006,6 +2013,7 @@ module gumi_wpc_tb;
     // clean calibration afterwards
     run_start(300);
     expect_golden("calibration after rst_reg_n");
+    test_status_after_reg_reset();
   endtask
 
   // sync search, timeout and loss
@@ -2147,6 +2155,448 @@ module gumi_wpc_tb;
     check(differences == 0, $sformatf("%0d lane 0 bank words are not three times the single pass", differences));
   endtask
 
+  localparam int FIELD_END_LIMIT = 100;
+
+  // read-backs that stop at the end of the field
+  logic [31:0] field_figures [6];
+  logic [31:0] field_reference [6];
+  int field_words [$];
+  logic [31:0] field_counts [$];
+  logic [31:0] field_reference_counts [$];
+
+  function automatic string figure_name(input int index);
+    case (index)
+      0: return "MISSED";
+      1: return "DATA_WORD_COUNT";
+      2: return "DATA_CYCLES";
+      3: return "LOOP_LATENCY";
+      4: return "REFERENCE";
+      default: return "SEQ_STATUS";
+    endcase
+  endfunction
+
+  // every shift and peak word of each lane and context that the data bits first to last can reach
+  function automatic void list_field_words(input int data_cell, input int first, input int last);
+    bit listed [int];
+    int n;
+    int lane;
+    int index;
+    int entry;
+    field_words.delete();
+    for (int i = first < 0 ? 0 : first; i <= last; i++) begin
+      n = data_cell - 32 - channel_offset + i;
+      if (expected_bit(n) == expected_bit(n - 1)) begin
+        continue;
+      end
+      lane = (data_cell + i) % 4;
+      index = expected_context(n);
+      for (int bin = 0; bin < 24; bin++) begin
+        entry = bin < 16 ? lane << 10 | index << 4 | bin : lane << 10 | 1 << 9 | index << 3 | (bin - 16);
+        if (!listed.exists(entry)) begin
+          listed[entry] = 1'b1;
+          field_words.push_back(entry);
+        end
+      end
+    end
+  endfunction
+
+  task automatic read_field_results();
+    logic [31:0] value;
+    read_register(MISSED, field_figures[0]);
+    read_register(DATA_WORD_COUNT, field_figures[1]);
+    read_register(DATA_CYCLES, field_figures[2]);
+    read_register(LOOP_LATENCY, field_figures[3]);
+    read_register(REFERENCE, field_figures[4]);
+    read_register(SEQ_STATUS, field_figures[5]);
+    field_counts.delete();
+    foreach (field_words[entry]) begin
+      write_register(BANK_ADDR, field_words[entry]);
+      read_register(BANK_DATA, value);
+      field_counts.push_back(value);
+    end
+  endtask
+
+  // the bench writes the field itself, since READ_ONLY runs no write pass
+  task automatic record_expected_field();
+    field_bit.delete();
+    field_precomp.delete();
+    field_overshoot.delete();
+    for (int w = 0; w < expect_length / 4; w++) begin
+      record_word(w);
+    end
+  endtask
+
+  // plays words 0 to words - 1 of the read-back at full rate, with gap idle cycles after word last,
+  // and counts the clk_rd edges from the one that samples word last until stat_busy falls, -1 when
+  // it stays high
+  task automatic run_field_pass(input int words, input int last, input int gap, input int limit, output int cycles);
+    int pass_number;
+    bit armed;
+    int base;
+    issue(MEASURE | READ_ONLY);
+    record_expected_field();
+    wait_read_pass(-1, pass_number, armed);
+    check(armed, "field_end: read pass never armed");
+    base = play_count;
+    for (int w = 0; w < words; w++) begin
+      play_queue.push_back({1'b1, channel_word(w)});
+      if (w == last) begin
+        repeat (gap) play_queue.push_back(25'h0);
+      end
+    end
+    wait (play_count == base + last + 1);
+    cycles = 0;
+    while (stat_busy === 1'b1 && cycles <= limit) begin
+      @(posedge clk_rd);
+      cycles++;
+    end
+    if (stat_busy === 1'b1) begin
+      cycles = -1;
+    end
+  endtask
+
+  task automatic field_end_case(input int data_words, input int preamble, input int offset, input int seed);
+    int data_cell;
+    int last_word;
+    int flush_gap;
+    int first_bit;
+    int cycles;
+    int reference_cycles;
+    int transitions;
+    longint shift_sum;
+    longint peak_sum;
+    bit short_field;
+    bit ended;
+    string name;
+    string rule;
+    configure(1, 4, preamble, data_words, seed, 'hFFFF, 16, 16);
+    channel_offset = offset;
+    short_field = cfg_data_words < 8;
+    data_cell = 4 * ((cfg_preamble < 4 ? 4 : cfg_preamble) + 4) + 32 + offset;
+    last_word = (data_cell + 4 * cfg_data_words) / 4;
+
+    // the first flush word comes one cycle after word last_word, or nine after the word behind
+    // the one in which stage 8 finds the mark, whichever is later; the reference's next word waits as long
+    flush_gap = (data_cell + 3) / 4 + 8 - last_word;
+    flush_gap = flush_gap < 0 ? 0 : flush_gap;
+    name = $sformatf("field_end DATA_WORDS %0d PREAMBLE_WORDS %0d offset %0d", cfg_data_words, cfg_preamble, offset);
+
+    // a short field is checked whole, a longer one at its last measured bits
+    build_expected_field(cfg_preamble, cfg_data_words, cfg_seed);
+    first_bit = short_field ? 0 : 4 * cfg_data_words - 10;
+    list_field_words(data_cell, first_bit, 4 * cfg_data_words - 3);
+    transitions = 0;
+    for (int n = data_cell - 32 - offset + first_bit; n <= data_cell - 32 - offset + 4 * cfg_data_words - 3; n++) begin
+      if (expected_bit(n) != expected_bit(n - 1)) begin
+        transitions++;
+      end
+    end
+
+    // a reference run whose words after the field come where the flush words would, then the
+    // read-back that ends with the word holding the middle sample of the last data bit
+    for (int run = short_field ? 1 : 0; run < 2; run++) begin
+      run_field_pass(run == 0 ? last_word + 13 : last_word + 1, last_word, run == 0 ? flush_gap : 0,
+                     run == 0 ? 400 : FIELD_END_LIMIT, cycles);
+      ended = cycles >= 0;
+      if (run == 0) begin
+        reference_cycles = cycles;
+      end else begin
+        check(ended, $sformatf("%s: read pass still running %0d clk_rd cycles after word %0d, which holds the last data bit's middle sample (a read pass measures data bits 0 to 4 * DATA_WORDS - 3 and needs no word after the field)",
+                               name, FIELD_END_LIMIT, last_word));
+        $display("%s: stat_busy fell %0d clk_rd cycles after the last word of the field%s", name, cycles,
+                 short_field ? "" : $sformatf(", %0d with more words after %0d idle cycles", reference_cycles, flush_gap));
+      end
+      if (!ended) begin
+        play_queue.push_back({1'b1, channel_word(last_word + 1)});
+        play_queue.push_back({1'b1, channel_word(last_word + 2)});
+      end
+      finish_command(CAUSE_NONE, 50);
+      read_field_results();
+      shift_sum = 0;
+      peak_sum = 0;
+      foreach (field_words[entry]) begin
+        if ((field_words[entry] >> 9 & 1) == 0) begin
+          shift_sum += field_counts[entry];
+        end else begin
+          peak_sum += field_counts[entry];
+        end
+      end
+      if (run == 0) begin
+        field_reference = field_figures;
+        field_reference_counts = field_counts;
+        check(shift_sum >= transitions && peak_sum >= transitions,
+              $sformatf("%s: with more words after the field the banks hold %0d shift and %0d peak counts for the %0d transitions of the last measured bits",
+                        name, shift_sum, peak_sum, transitions));
+      end
+    end
+    if (!ended) begin
+      return;
+    end
+
+    // a short field counts every measured transition
+    if (short_field) begin
+      check(field_figures[0] === 32'h0 && shift_sum == transitions && peak_sum == transitions,
+            $sformatf("%s: banks count %0d shift and %0d peak updates with MISSED %0d and DATA_WORD_COUNT %0d, the field has %0d measured transitions",
+                      name, shift_sum, peak_sum, field_figures[0], field_figures[1], transitions));
+      return;
+    end
+
+    // flush words stand in for words that come in their cycles
+    rule = $sformatf("when words %0d on come in the flush words' cycles, %0d idle after word %0d (flush words come one a cycle from the cycle after the last data bit's word or the ninth cycle after word %0d, the one behind the word in which the mark is found, whichever is later)",
+                     last_word + 1, flush_gap, last_word, (data_cell + 3) / 4);
+    for (int index = 0; index < 6; index++) begin
+      check(field_figures[index] === field_reference[index],
+            $sformatf("%s: %s 0x%08h, 0x%08h %s", name, figure_name(index), field_figures[index], field_reference[index], rule));
+    end
+    foreach (field_words[entry]) begin
+      check(field_counts[entry] === field_reference_counts[entry],
+            $sformatf("%s: lane %0d %s word 0x%03h holds %0d, %0d %s", name,
+                      field_words[entry] >> 10, (field_words[entry] >> 9 & 1) != 0 ? "peak" : "shift", field_words[entry] & 'h1FF,
+                      field_counts[entry], field_reference_counts[entry], rule));
+    end
+  endtask
+
+  task automatic test_field_end();
+    int cases [15][4] = '{'{8, 4, 0, 'h1C3A}, '{8, 9, 2, 'h6D1F}, '{8, 9, 1, 'h2C39}, '{8, 6, 3, 'h3A5C}, '{8, 13, 1, 'h61E2},
+                          '{10, 16, 1, 'h2B77}, '{13, 6, 3, 'h0F0F}, '{19, 5, 0, 'h4A5B}, '{26, 12, 2, 'h7123}, '{33, 4, 3, 'h3C3C},
+                          '{40, 7, 1, 'h5E21}, '{40, 16, 0, 'h1111}, '{2, 4, 1, 'h2468}, '{3, 8, 3, 'h1357}, '{2, 11, 2, 'h0BAD}};
+    start_up();
+    default_channel();
+    set_measure_codes();
+    foreach (cases[index]) begin
+      field_end_case(cases[index][0], cases[index][1], cases[index][2], cases[index][3]);
+    end
+  endtask
+
+  // sync loss: REFERENCE from the model, which takes every collected word
+  task automatic test_loss_reference();
+    logic [31:0] value;
+    string name;
+    start_up();
+    for (int offset = 0; offset < 2; offset++) begin
+      name = $sformatf("loss_reference_%0d", offset);
+      write_register(STATUS, 32'h6);
+      run_case(name, 1, 1'b0);
+      read_register(REFERENCE, value);
+      check(value[7:0] === case_params[142][7:0],
+            $sformatf("case %s: REFERENCE %0d after the sync loss, %0d after the last of the %0d collected words (the accumulator takes the error of every word that the pass collects, the last one included)",
+                      name, signed8(value), signed8(case_params[142]), case_params[141]));
+    end
+  endtask
+
+  // STATUS on the first access after rst_reg_n while a MEASURE runs
+  task automatic test_status_after_reg_reset();
+    realtime widths [10] = '{3.0, 9.0, 24.0, 31.0, 52.0, 77.0, 140.0, 310.0, 760.0, 1700.0};
+    logic [31:0] status;
+    realtime width;
+    int edges;
+    int failures;
+    bit ok;
+    channel_mute = 1'b1;
+    configure(1, 4, 16, 64, 'h0ACE, 0, 16, 16);
+    issue(MEASURE | READ_ONLY);
+    failures = 0;
+    for (int point = 0; point < 30; point++) begin
+      width = widths[point % 10];
+      edges = 1 + point / 10;
+      @(negedge clk_reg);
+      #(1.3 + (point * 13) % 47);
+      rst_reg_n = 1'b0;
+      #(width);
+      rst_reg_n = 1'b1;
+
+      // edges counts the rising clk_reg edges after the release; the domain leaves reset on the second
+      repeat (edges) @(posedge clk_reg);
+      @(negedge clk_reg);
+      access_at(1'b0, STATUS, 32'h0, status, 1'b1);
+      ok = !access_lost && access_cycles <= 8 && status === 32'h1;
+      @(negedge clk_reg);
+      ok &= stat_busy === 1'b1 && stat_done === 1'b0 && stat_error === 1'b0;
+      if (!ok) begin
+        failures++;
+        if (failures <= 4) begin
+          error($sformatf("STATUS 0x%02h in %0d clk_reg cycles, then stat_busy %b, on the first read %0d clk_reg edges after a %0.0f ns rst_reg_n while a MEASURE runs; 0x01 and busy expected",
+                          status, access_cycles, stat_busy, edges, width));
+        end
+      end
+    end
+    check(failures == 0, $sformatf("%0d of 30 first reads after rst_reg_n did not show busy while a MEASURE runs (STATUS is rebuilt after the reset with busy from the synchronized running level)",
+                                   failures));
+    write_register(CONTROL, ABORT);
+    finish_command(CAUSE_ABORT, 50);
+    write_register(STATUS, 32'h4);
+    channel_mute = 1'b0;
+  endtask
+
+  // a START or MEASURE meeting rst_rd_n in flight, the first since rst_reg_n
+  bit quiet_watch = 1'b0;
+  bit quiet_broken = 1'b0;
+  realtime quiet_time = 0.0;
+  bit ack_seen = 1'b0;
+  realtime ack_time = 0.0;
+  bit busy_after_ack = 1'b0;
+  bit busy_fell = 1'b0;
+  bit fell_with_error = 1'b0;
+
+  always @(stat_busy or stat_error or reg_ack) begin
+    if (quiet_watch && !quiet_broken && (stat_busy !== 1'b0 || stat_error !== 1'b0)) begin
+      quiet_broken = 1'b1;
+      quiet_time = $realtime;
+    end
+    if (quiet_watch && !ack_seen && reg_ack === 1'b1) begin
+      ack_seen = 1'b1;
+      ack_time = $realtime;
+    end
+    if (quiet_watch && ack_seen && stat_busy === 1'b1) begin
+      busy_after_ack = 1'b1;
+    end
+  end
+
+  // busy falling, sampled as the host samples it
+  always @(negedge clk_reg) begin
+    if (quiet_watch && busy_after_ack && !busy_fell && stat_busy === 1'b0) begin
+      busy_fell = 1'b1;
+      fell_with_error = stat_error === 1'b1 && stat_done === 1'b0;
+    end
+  end
+
+  task automatic test_refused_command();
+    localparam realtime LATE_WINDOW = 100.0;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] command;
+    realtime request_time;
+    realtime duration;
+    realtime reset_time;
+    realtime lead;
+    realtime widest;
+    bit in_flight;
+    bit ok;
+    int base;
+    int points;
+    int accepted;
+    int accepted_limit;
+    int failures;
+    string what;
+    channel_mute = 1'b1;
+
+    // a clk_rd access as the first after rst_reg_n, to find the span of the sweep
+    @(negedge clk_reg);
+    #5.0;
+    rst_reg_n = 1'b0;
+    repeat (2) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    repeat (3) @(negedge clk_reg);
+    fork
+      access_at(1'b0, PASS_CONFIG, 32'h0, value, 1'b0);
+      begin
+        wait (reg_req === 1'b1);
+        request_time = $realtime;
+        wait (reg_ack === 1'b1);
+        duration = $realtime - request_time;
+      end
+    join
+    $display("refused_command: a clk_rd access after rst_reg_n is acknowledged %0.1f ns after the request", duration);
+
+    // each point follows a rst_reg_n pulse, so that no command has been accepted since
+    points = 0;
+    accepted = 0;
+    failures = 0;
+    widest = 0.0;
+    for (int delay = 2; delay < duration; delay += 6) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        command = kind == 0 ? START : MEASURE;
+        what = kind == 0 ? "START" : "MEASURE";
+        @(negedge clk_reg);
+        #5.0;
+        rst_reg_n = 1'b0;
+        repeat (2) @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+        repeat (3) @(negedge clk_reg);
+        base = fields_started;
+        quiet_broken = 1'b0;
+        ack_seen = 1'b0;
+        busy_after_ack = 1'b0;
+        busy_fell = 1'b0;
+        fell_with_error = 1'b0;
+        quiet_watch = 1'b1;
+        in_flight = 1'b0;
+        fork
+          access_at(1'b1, CONTROL, command, value, 1'b0);
+          begin
+            wait (reg_req === 1'b1);
+            #(delay * 1.0);
+            in_flight = reg_req === 1'b1 && reg_ack === 1'b0;
+            reset_time = $realtime;
+            rst_rd_n = 1'b0;
+            #8.0;
+            rst_rd_n = 1'b1;
+          end
+        join
+
+        // an accepted command must end by itself
+        for (int cycles = 0; cycles < 40 && stat_busy !== 1'b0; cycles++) begin
+          @(negedge clk_reg);
+        end
+        @(negedge clk_reg);
+        wait_flags_clear("refused_command");
+        read_register(STATUS, status);
+        quiet_watch = 1'b0;
+        lead = ack_time - reset_time;
+        if (trace) begin
+          $display("refused_command: %s, rst_rd_n %0d ns into the access and %0.1f ns before reg_ack: STATUS 0x%02h, stat_busy or stat_error %b at %0.1f ns, busy after the acknowledge %b, fell with error %b, %0d write passes",
+                   what, delay, lead, status, quiet_broken, quiet_time, busy_after_ack, fell_with_error, fields_started - base);
+        end
+
+        // refused: no trace
+        if (status[3] === 1'b1) begin
+          points++;
+          ok = in_flight && status === 32'h8 && !quiet_broken && fields_started == base;
+          if (!ok) begin
+            failures++;
+            if (failures <= 4) begin
+              error($sformatf("%s refused by rst_rd_n %0d ns into the access, %0.1f ns before reg_ack: STATUS 0x%02h, 0x08 expected; stat_busy or stat_error %s; %0d write passes (a refused write has no effect, and busy rises only when a START or MEASURE is accepted)",
+                              what, delay, lead, status,
+                              quiet_broken ? $sformatf("rose at %0.1f ns", quiet_time) : "stayed low", fields_started - base));
+            end
+          end
+
+        // accepted late: the calibration ends as under rst_rd_n
+        end else begin
+          accepted++;
+          ok = status === 32'h4 && busy_after_ack && busy_fell && fell_with_error && stat_busy === 1'b0 && wr_gate === 1'b0
+               && lead <= LATE_WINDOW;
+          widest = lead > widest ? lead : widest;
+          if (!ok) begin
+            failures++;
+            if (failures <= 4) begin
+              error($sformatf("%s accepted with rst_rd_n %0.1f ns before reg_ack: STATUS 0x%02h, busy after the acknowledge %b, busy fell %b with error %b, stat_busy %b, wr_gate %b (an access is accepted only when rst_rd_n falls within %0.0f ns before reg_ack, and the calibration then ends as under rst_rd_n: busy falls with error, STATUS 0x04 once the in-reset flags clear)",
+                              what, lead, status, busy_after_ack, busy_fell, fell_with_error, stat_busy, wr_gate, LATE_WINDOW));
+            end
+          end
+        end
+
+        if (stat_busy === 1'b1) begin
+          write_register(CONTROL, ABORT);
+          wait_end(50);
+        end
+        write_register(STATUS, 32'hE);
+      end
+    end
+
+    $display("refused_command: %0d commands refused, %0d accepted with rst_rd_n up to %0.1f ns before reg_ack",
+             points, accepted, widest);
+
+    // two commands at each delay, 6 ns apart
+    accepted_limit = 2 * (int'(LATE_WINDOW) / 6 + 1);
+    check(points >= 40 && accepted <= accepted_limit && failures == 0,
+          $sformatf("%0d of %0d points with rst_rd_n across a START or MEASURE in flight had another outcome; %0d refused, %0d accepted (at most %0d, the points within %0.0f ns before reg_ack)",
+                    failures, points + accepted, points, accepted, accepted_limit, LATE_WINDOW));
+    reset_shadows();
+    flush_channel();
+    channel_mute = 1'b0;
+  endtask
+
   initial begin
     #0.5;
     $display("run %s, clk_rd %0.3f ns, clk_wr %0.3f ns", test_name, period_ns, write_period_ns);
@@ -2162,6 +2612,8 @@ module gumi_wpc_tb;
       end
       "sync": test_sync();
       "passes": test_passes();
+      "field_end": test_field_end();
+      "loss_reference": test_loss_reference();
       "calibrate": begin
         start_up();
         queue_case("calibrate", 0, 1'b1);
