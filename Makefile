@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 export TERM ?= dumb
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: views synth floorplan pdn scan place_global place cts route_global route eco eco_round eco_fix eco_modes gds pictures ci-flow ci-flow-bad check-floorplan check-floorplan-bad clean-flow
+.PHONY: views synth floorplan pdn scan place_global place cts route_global route eco eco_round eco_fix eco_clock eco_modes gds pictures ci-flow ci-flow-bad check-floorplan check-floorplan-bad clean-flow
 
 # flow, stage by stage; a stage reruns only when the content of its scripts, constraints or inputs changes
 
@@ -130,7 +130,8 @@ eco: route
 		flow/eco_timing.tcl $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef),$(call mode_timing,final,func))
 	@kept=$$(ECO_ROUND_COMMAND="$(MAKE) --no-print-directory eco_round" bash flow/eco_rounds.sh $(ECO_ROUNDS) $(BUILD)/reports) \
 		|| exit 1; echo "eco: electrical passes from $$kept"; \
-	$(MAKE) --no-print-directory eco_fix INPUT=$$kept || exit 1; kept=eco_fix; \
+	$(MAKE) --no-print-directory eco_fix INPUT=$$kept || exit 1; \
+	$(MAKE) --no-print-directory eco_clock || exit 1; kept=eco_clock; \
 	ln -sf $$kept.odb $(BUILD)/eco.odb; ln -sf $$kept.def $(BUILD)/eco.def; ln -sf $$kept.v $(BUILD)/eco.v; \
 	for corner in $(CORNERS); do ln -sf $${kept}_$$corner.spef $(BUILD)/eco_$$corner.spef; done; \
 	echo "eco: $$kept kept"; cat $(BUILD)/reports/eco_rounds.txt
@@ -151,6 +152,17 @@ eco_fix:
 	$(call stage,eco_fix_func,$(BUILD)/reports/eco_fix_func_ff_n40C_1v95.txt,$(FLOW_LIB) $(MODE_SDC) $(FLOW_SDC) \
 		flow/eco_timing.tcl $(foreach corner,$(CORNERS),$(BUILD)/eco_fix_$(corner).spef),$(call mode_timing,eco_fix,func))
 	@grep -H . $(BUILD)/reports/eco_fix_func_*_1v[0-9][0-9].txt
+
+# last, a clock leaf with a register pin over the typical slew target gets a copy of its driver at
+# the registers that lie apart from the rest (a pass with no leaf over keeps the database as it is)
+eco_clock:
+	$(call stage,eco_clock,$(BUILD)/eco_clock.odb,$(FLOW_LIB) constraints/func.sdc $(FLOW_SDC) flow/eco_clock.tcl flow/clock_nets.tcl \
+		$(BUILD)/eco_fix.odb $(BUILD)/eco_fix_tt_025C_1v80.spef,INPUT=eco_fix OUTPUT=eco_clock $(OPENROAD) flow/eco_clock.tcl)
+	$(call stage,extract_eco_clock,$(BUILD)/eco_clock_ff_n40C_1v95.spef,flow/lib.tcl flow/extract.tcl $(BUILD)/eco_clock.odb,\
+		$(call extract,eco_clock))
+	$(call stage,eco_clock_func,$(BUILD)/reports/eco_clock_func_ff_n40C_1v95.txt,$(FLOW_LIB) $(MODE_SDC) $(FLOW_SDC) \
+		flow/eco_timing.tcl $(foreach corner,$(CORNERS),$(BUILD)/eco_clock_$(corner).spef),$(call mode_timing,eco_clock,func))
+	@grep -H . $(BUILD)/reports/eco_clock_func_*_1v[0-9][0-9].txt
 
 # one round: repair, legalization and routing of the changed nets, extraction, timing in the main mode
 eco_round:
