@@ -17,11 +17,13 @@ set block [ord::get_db_block]
 # The specification bounds the slew at every clock pin at the typical corner (150 ps). A clock
 # buffer that drives a leaf whose registers lie in two groups far apart sees the wire to both,
 # as the code table's gated leaves did after the release 1.3 ECO round (up to 172 ps). Such a
-# leaf gets a copy of its driver on the same input, placed at the centre of the group that lies
-# apart along its longer axis, so that no register gains a stage and the long wire moves to the
-# copy's input. A copy beside the driver left a single register 400 um away at 153 ps, from the
-# wire's own resistance. The target leaves 10 ps for the change.
+# leaf gets a copy of its driver on the same input for the group that lies apart along its
+# longer axis, so that no register gains a stage. The copy stands a quarter of the way from the
+# driver to that group: beside the driver it left a single register 400 um away at 153 ps, from
+# the wire's own resistance, and at the group it put the whole wire on the leaf's delay buffer,
+# which made clk_rd_occ 3.75 ns long at ss. The target leaves 10 ps for the change.
 set target 0.140
+set copy_reach 0.25
 set over [dict create]
 foreach pin [get_pins -hierarchical {*/CLK */clk0 */clk1}] {
     if {[get_property $pin direction] ne "input"} continue
@@ -92,6 +94,9 @@ dict for {name slew} $over {
     set moved_registers [lmap iterm $moved { expr {[lsearch -exact $registers $iterm] >= 0 ? $iterm : [continue]} }]
     set x [expr {round([tcl::mathop::+ {*}[lmap iterm $moved_registers { lindex [pin_centre $iterm] 0 }]] / double([llength $moved_registers]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap iterm $moved_registers { lindex [pin_centre $iterm] 1 }]] / double([llength $moved_registers]))}]
+    lassign [pin_centre $driver] x0 y0
+    set x [expr {round($x0 + ($x - $x0) * $copy_reach)}]
+    set y [expr {round($y0 + ($y - $y0) * $copy_reach)}]
     $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $copy setPlacementStatus PLACED
     puts "eco_clock: $name, [format %.1f [expr {$slew * 1000}]] ps, [llength $moved] of [llength $loads] loads to eco_clock_split_$split ([$master getName]), split at [format %.1f [expr {$cut / 1000.0}]] um in [lindex {x y} $axis]"
