@@ -306,6 +306,8 @@ The clock nets above the leaves (trunks, controller outputs, roots, taps and mid
 
 The global router takes the clock wires as used tracks and routes the signal nets round them, and the cells that drive clock nets keep their places through the later repairs. The routing stage then takes the clock wires out and routes every net on its guides, so the clock nets follow the global routes of the tree stage, and the ECO rounds route every net again on the guides kept for the nets they did not change. Kept clock wires would leave cells placed beside them by the repairs without pin access.
 
+The last pass of the ECO stage keeps every register clock pin within the slew bound at tt. A leaf whose worst register pin reads over 140 ps on the extraction at tt is split at the widest gap between its registers along the axis on which they spread most, and the group on the far side from the leaf buffer gets a copy of that buffer on the same input. The copy stands a quarter of the way from the leaf buffer to the group, so the long wire is shared between the copy's input and output and no register gains a stage (``flow/eco_clock.tcl``). On release 1.3 it split ten leaves, nine of them code table entries whose bit 6 the placer put 350 to 400 um east of the entry's other registers (``runs/release-1.3.rst``).
+
 Clock budget at ss
 ~~~~~~~~~~~~~~~~~~
 
@@ -321,7 +323,7 @@ mid (clkinv_16)        0.53        about 1.7 mm, with four clkbuf_16 leaves
 leaf (clkbuf_16)       0.43        24 sinks within 200 um
 =====================  ==========  =====================================================
 
-The root binds. Three clkinv_16 inputs load it as much as 600 um of wire, which is why the taps stand close to the roots. On the signed-off database of release 1.2 the latest ``clk_rd_occ`` sink arrives 3.35 ns after the pin at ss on extracted parasitics, with 0.38 ns of skew (3.07 and 0.27 ns at the tree stage, ``runs/release-1.2.rst``), and the longest nets above the leaves are the mids and taps that reach round a 256x32 macro (1.4 mm). The controller's output ``nand2_4`` drives the eleven roots, some through clkbuf_4 delay cells, at 0.30 to 0.41 ns and at most 0.41 ns of slew.
+The root binds. Three clkinv_16 inputs load it as much as 600 um of wire, which is why the taps stand close to the roots. On the signed-off database of release 1.3 the latest ``clk_rd_occ`` sink arrives 3.43 ns after the pin at ss on extracted parasitics, with 0.46 ns of skew (3.13 and 0.32 ns at the tree stage, ``runs/release-1.3.rst``), and the longest nets above the leaves are the mids and taps that reach round a 256x32 macro (1.4 mm). The controller's output ``nand2_4`` drives the eleven roots, some through clkbuf_4 delay cells, at 0.30 to 0.41 ns and at most 0.41 ns of slew.
 
 Sizes and margins
 -----------------
