@@ -411,7 +411,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: cases model-test check-occ check-sram-model check-locator check-reset-x check-mutant-proofs check-scan-shift check-clocks
 .PHONY: check-eco-rounds
-.PHONY: check-clocks-bad check-clock-sense-bad
+.PHONY: check-clocks-bad check-clock-sense-bad clock-net-lengths
 .PHONY: bench mutants early tests ci ci-scan-shift signoff signoff-run own-checks check-macro-inputs check-macro-inputs-bad
 .PHONY: check-pulses-gate check-pulses-gate-bad
 
@@ -465,6 +465,12 @@ check-clocks:
 
 check-clocks-bad:
 	SPEF_PREFIX=$(CLOCK_SPEF_PREFIX) bash scripts/clock_report.sh bad $(CLOCK_DB)
+
+# clock nets above the leaves routed over 1.2 times their pin span, each against a single-trunk
+# tree over its pins
+clock-net-lengths:
+	@mkdir -p $(BUILD)/reports
+	CLOCK_DB=$(CLOCK_DB) OUTPUT=$(BUILD)/reports/clock_net_lengths.txt $(OPENROAD) scripts/clock_net_lengths.tcl
 
 # the tree stage's clock sense check, on a tree with one inverter too many
 check-clock-sense-bad:

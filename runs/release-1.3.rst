@@ -146,6 +146,20 @@ capture     reg     1.52 / 0.04   0.85 / 0.03   0.57 / 0.02
 
 rd is ``clk_rd_occ`` (4,557 sinks), wr ``clk_wr_occ`` (107) and reg the clk_reg and scan_clk domain (87). Every line passes, and the bank capture check passes at every corner. The tree stage's clock-net extraction read 3.13 / 0.32 ns for ``clk_rd_occ`` at ss, the electrical passes' database 3.43 / 0.40 ns, and the clock leaf pass took the skew to 0.46 ns; insertion is 0.07 ns inside the limit, against 0.15 ns in release 1.2. The tree stage and make signoff's extraction differ by 0.30 ns in insertion and 0.14 ns in skew, from the coupling that the tree stage cannot see (``clock-spacing.rst``).
 
+Clock net lengths
+-----------------
+
+``make clock-net-lengths`` (``scripts/clock_net_lengths.tcl``) was run on the signed-off database after the release, on the same build folder. It lists the clock nets above the leaves whose routed length exceeds 1.2 times their pin span, each against a single-trunk rectilinear tree over its pins, which is never shorter than the net's minimum Steiner tree, so a ratio over 1.2 to the trunk tree is a detour of more than 1.2 over the Steiner tree too::
+
+    net                          pins  routed_um  span_um  trunk_um  span_x  trunk_x
+    ctree_rd_L1_35_clock            7     1028.2    697.9     775.7    1.47     1.33
+    ctree_rd_L1_71_clock            9     1006.9    668.1     673.2    1.51     1.50
+    ctree_rd_L2_8_clock             5     1050.5    870.2     988.5    1.21     1.06
+    u_code_table.g_entry[3].entry_clk  3   178.8     99.4      99.4    1.80     1.80
+    nets over 1.2 times their span: 20, of them over 1.2 times a single-trunk tree: 12
+
+Thirteen of the 20 nets have a span over 50 um (nine tree nets, ``clk_rd_occ`` and three code table entry clocks of 3 pins), the same count of thirteen as on the clock spacing run. Five of them are longer than 1.2 times their trunk tree: the mids ``ctree_rd_L1_35`` and ``ctree_rd_L1_71`` (1.33 and 1.50) and the entry clocks of entries 3, 7 and 12 (1.80, 1.53 and 1.21). The other seven over their trunk tree are nets of 4 to 22 um (``clk_reg`` and delay cells), where pin access sets the length. The detours were not traced to their cause on this database.
+
 What failed or was not checked
 ------------------------------
 
