@@ -1,5 +1,6 @@
 [tasks]
-# the bad tasks carry mutants that the benches catch, and must fail
+# the bad tasks carry mutants that the benches catch, or drop the seed hold
+# (seed_handover_bad), and must fail
 locator_outputs pdr
 locator_first_last pdr
 locator_fraction_valid pdr
@@ -17,16 +18,22 @@ rd_regs_hold pdr
 rd_regs_bad pdr
 writer_seed pdr
 writer_bad pdr
+seed_handover handover
+seed_handover_bad handover
 
 [options]
 mode prove
 induction: depth 6
 rd_regs_hold: multiclock on
 rd_regs_bad: multiclock on
+handover: multiclock on
+seed_handover: depth 6
+seed_handover_bad: depth 12
 
 [engines]
 pdr: abc pdr
 induction: smtbmc yices
+handover: smtbmc yices
 
 [script]
 locator_outputs: read_slang wpc_locator.sv locator_outputs.sv --top locator_outputs
@@ -46,14 +53,19 @@ rd_regs_hold: read_slang wpc_sync.sv clock_gate_cell.sv wpc_clock_gate.sv wpc_rd
 rd_regs_bad: read_slang wpc_sync.sv clock_gate_cell.sv wpc_clock_gate.sv wpc_rd_regs_bad.sv rd_regs_hold.sv --top rd_regs_hold
 writer_seed: read_slang wpc_sync.sv wpc_writer.sv wpc_writer_seed.sv writer_miter.sv --top writer_miter
 writer_bad: read_slang wpc_sync.sv wpc_writer.sv wpc_writer_bad.sv writer_miter.sv --top writer_miter
+seed_handover: read_slang wpc_sync.sv wpc_reset_sync.sv wpc_sequencer.sv wpc_sequencer_seed.sv wpc_writer.sv wpc_writer_seed.sv seed_handover.sv --top seed_handover
+seed_handover_bad: read_slang -D SEED_FREE wpc_sync.sv wpc_reset_sync.sv wpc_sequencer.sv wpc_sequencer_seed.sv wpc_writer.sv wpc_writer_seed.sv seed_handover.sv --top seed_handover
 
-# resets act at clock edges (async2sync), which holds because wpc_reset_sync asserts its
-# output at once and releases it through two flops, so a reset spans at least two clock
-# edges in func mode; in test mode the tester holds the resets through capture.
-# The register block's tasks run the clock gates' latches and gated clocks (multiclock),
-# with the reset free at every step.
+# single-clock tasks let resets act at clock edges (async2sync), which holds because
+# wpc_reset_sync asserts its output at once and releases it through two flops, so a reset
+# spans at least two clock edges in func mode; in test mode the tester holds the resets
+# through capture. The register block's tasks run the clock gates' latches and gated clocks
+# (multiclock), with the reset free at every step. The handover tasks run clk_rd and clk_wr
+# free and unrelated (multiclock), with both reset pins free and passed through
+# wpc_reset_sync under a free test_mode.
 prep -auto-top
 flatten
+handover: cutpoint w:u_original.count w:u_mutant.count
 memory_map
 opt_clean
 setundef -undriven -anyseq
@@ -72,6 +84,7 @@ opt_clean
 ../../rtl/wpc_writer.sv
 ../../rtl/wpc_rd_regs.sv
 ../../rtl/wpc_clock_gate.sv
+../../rtl/wpc_reset_sync.sv
 locator_outputs.sv
 locator_miter.sv
 aligner_miter.sv
@@ -79,6 +92,7 @@ sequencer_miter.sv
 writer_miter.sv
 rd_regs_hold.sv
 clock_gate_cell.sv
+seed_handover.sv
 locator_first_last: ../../build/mutant_proofs/mutants/wpc_locator_first_last.sv
 locator_fraction_valid: ../../build/mutant_proofs/mutants/wpc_locator_fraction_valid.sv
 locator_bad: ../../build/mutant_proofs/mutants/wpc_locator_bad.sv
@@ -93,4 +107,6 @@ sequencer_seed: ../../build/mutant_proofs/mutants/wpc_sequencer_seed.sv
 sequencer_seed_bad: ../../build/mutant_proofs/mutants/wpc_sequencer_seed_bad.sv
 rd_regs_bad: ../../build/mutant_proofs/mutants/wpc_rd_regs_bad.sv
 writer_seed: ../../build/mutant_proofs/mutants/wpc_writer_seed.sv
+handover: ../../build/mutant_proofs/mutants/wpc_sequencer_seed.sv
+handover: ../../build/mutant_proofs/mutants/wpc_writer_seed.sv
 writer_bad: ../../build/mutant_proofs/mutants/wpc_writer_bad.sv

@@ -103,7 +103,7 @@ module rd_regs_hold (
         .targets(parameters.targets)
     );
 
-    // scan_en is a static pin, held low in functional operation
+    // scan_en is low in func and capture, and high only in shift
     always_comb begin
         assume (!test_enable);
     end

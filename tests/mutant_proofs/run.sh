@@ -25,8 +25,8 @@ for tool in yosys yosys-abc yices-smt2 sby perl timeout; do
 done
 for file in "$here/mutant_proofs.sby" "$here/locator_outputs.sv" "$here/locator_miter.sv" "$here/aligner_miter.sv" \
     "$here/sequencer_miter.sv" "$here/writer_miter.sv" "$here/rd_regs_hold.sv" "$here/clock_gate_cell.sv" \
-    "$rtl/wpc_sync.sv" "$rtl/wpc_locator.sv" "$rtl/wpc_aligner.sv" "$rtl/wpc_sequencer.sv" "$rtl/wpc_writer.sv" \
-    "$rtl/wpc_rd_regs.sv" "$rtl/wpc_clock_gate.sv"; do
+    "$here/seed_handover.sv" "$rtl/wpc_sync.sv" "$rtl/wpc_locator.sv" "$rtl/wpc_aligner.sv" "$rtl/wpc_sequencer.sv" \
+    "$rtl/wpc_writer.sv" "$rtl/wpc_rd_regs.sv" "$rtl/wpc_clock_gate.sv" "$rtl/wpc_reset_sync.sv"; do
   if [ ! -f "$file" ]; then
     echo "FAIL mutant proofs: $file missing"
     exit 1
@@ -96,7 +96,7 @@ mutate wpc_sequencer_seed wpc_sequencer.sv '
   s/(        if \(state == WRITE_PASS && !pass_req\) begin\n            pass_preamble_words <= preamble_words;\n            pass_data_words <= data_words;\n)            pass_prbs_seed <= prbs_seed;\n/        pass_prbs_seed <= prbs_seed;\n$1/
     or die "pass_prbs_seed\n";'
 
-# the writer as it is, for the sequencer mutant at line 350
+# the writer as it is, for the sequencer mutant at line 350 (tasks writer_seed and seed_handover)
 mutate wpc_writer_seed wpc_writer.sv '
   s/module wpc_writer \(/module wpc_writer_mutant (/ or die "module\n";'
 
@@ -152,7 +152,7 @@ prove() {
 
 if [ "$target" != bad ]; then
   for task in locator_outputs locator_first_last locator_fraction_valid aligner_first_last aligner_end_sample \
-      sequencer_ending sequencer_context sequencer_lane rd_regs_hold sequencer_seed writer_seed; do
+      sequencer_ending sequencer_context sequencer_lane rd_regs_hold sequencer_seed writer_seed seed_handover; do
     prove "$task"
     result=$?
     if [ $result -eq 0 ]; then
@@ -165,7 +165,7 @@ if [ "$target" != bad ]; then
 fi
 
 if [ "$target" != good ]; then
-  for task in locator_bad aligner_bad sequencer_bad rd_regs_bad sequencer_seed_bad writer_bad; do
+  for task in locator_bad aligner_bad sequencer_bad rd_regs_bad sequencer_seed_bad writer_bad seed_handover_bad; do
     prove "$task"
     result=$?
     if [ $result -eq 1 ]; then

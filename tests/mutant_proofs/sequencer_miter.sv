@@ -423,7 +423,7 @@ module sequencer_miter (
         end
 `ifdef SEED_EVERY_CYCLE
         // a seed that differs only while pass_req is low never reaches the writer's pins
-        // (task writer_seed)
+        // (task seed_handover)
         if (!original.pass_req) begin
             compared.pass_prbs_seed = original.pass_prbs_seed;
         end

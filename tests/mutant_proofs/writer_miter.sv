@@ -51,11 +51,10 @@ module writer_miter (
     );
 
     // held seeds
-    // the sequencer copies hold the same seed whenever pass_req is high (task sequencer_seed),
-    // and both are clk_rd flops, so a clk_wr edge that samples pass_req high reads one seed.
-    // The seeds are also let differ at an edge that samples pass_req high as it falls, when
-    // the next edge samples it low: it stays low for more than 500 clk_rd cycles after the
-    // seeds part, because a new write pass first runs LOAD and CLEAR.
+    // no clk_wr edge samples pass_req high with the seeds apart (task seed_handover, which
+    // runs both sequencer copies and both writers on unrelated clocks). The assumption is
+    // weaker still, and lets the seeds differ at such an edge if the next one samples
+    // pass_req low.
     logic seeds_differed;
 
     always_ff @(posedge clk) begin
