@@ -178,9 +178,13 @@ module gumi_wpc_tb;
     end
   endfunction
 
+  // field_end gets 20 ms, since each of its whole-bank read-backs takes about 2.2 ms
   initial begin
-    #10_000_000;
-    error("watchdog: the run did not finish within 10 ms");
+    int limit_ms;
+    #1.0;
+    limit_ms = test_name == "field_end" ? 20 : 10;
+    #(limit_ms * 1_000_000.0 - 1.0);
+    error($sformatf("watchdog: the run did not finish within %0d ms", limit_ms));
     finish_run();
   end
 
@@ -2164,6 +2168,23 @@ module gumi_wpc_tb;
   logic [31:0] field_counts [$];
   logic [31:0] field_reference_counts [$];
 
+  // whole banks, lane by lane, each its 512 shift words and then its 256 peak words
+  localparam int LANE_WORDS = 768;
+  logic [31:0] field_banks [4 * LANE_WORDS];
+  logic [31:0] field_reference_banks [4 * LANE_WORDS];
+
+  function automatic int bank_slot(input int address);
+    int slot;
+    slot = (address >> 10 & 3) * LANE_WORDS;
+    return (address >> 9 & 1) != 0 ? slot + 512 + (address & 'hFF) : slot + (address & 'h1FF);
+  endfunction
+
+  function automatic int slot_address(input int slot);
+    int word;
+    word = slot % LANE_WORDS;
+    return word < 512 ? (slot / LANE_WORDS) << 10 | word : (slot / LANE_WORDS) << 10 | 1 << 9 | (word - 512);
+  endfunction
+
   function automatic string figure_name(input int index);
     case (index)
       0: return "MISSED";
@@ -2200,7 +2221,7 @@ module gumi_wpc_tb;
     end
   endfunction
 
-  task automatic read_field_results();
+  task automatic read_field_results(input bit whole);
     logic [31:0] value;
     read_register(MISSED, field_figures[0]);
     read_register(DATA_WORD_COUNT, field_figures[1]);
@@ -2208,10 +2229,20 @@ module gumi_wpc_tb;
     read_register(LOOP_LATENCY, field_figures[3]);
     read_register(REFERENCE, field_figures[4]);
     read_register(SEQ_STATUS, field_figures[5]);
+    if (whole) begin
+      for (int slot = 0; slot < 4 * LANE_WORDS; slot++) begin
+        write_register(BANK_ADDR, slot_address(slot));
+        read_register(BANK_DATA, field_banks[slot]);
+      end
+    end
     field_counts.delete();
     foreach (field_words[entry]) begin
-      write_register(BANK_ADDR, field_words[entry]);
-      read_register(BANK_DATA, value);
+      if (whole) begin
+        value = field_banks[bank_slot(field_words[entry])];
+      end else begin
+        write_register(BANK_ADDR, field_words[entry]);
+        read_register(BANK_DATA, value);
+      end
       field_counts.push_back(value);
     end
   endtask
@@ -2255,7 +2286,7 @@ module gumi_wpc_tb;
     end
   endtask
 
-  task automatic field_end_case(input int data_words, input int preamble, input int offset, input int seed);
+  task automatic field_end_case(input int data_words, input int preamble, input int offset, input int seed, input bit whole);
     int data_cell;
     int last_word;
     int flush_gap;
@@ -2269,6 +2300,11 @@ module gumi_wpc_tb;
     bit ended;
     string name;
     string rule;
+    string bank;
+    int word;
+    int differences;
+    int context_index;
+    int bin;
     configure(1, 4, preamble, data_words, seed, 'hFFFF, 16, 16);
     channel_offset = offset;
     short_field = cfg_data_words < 8;
@@ -2281,7 +2317,7 @@ module gumi_wpc_tb;
     flush_gap = flush_gap < 0 ? 0 : flush_gap;
     name = $sformatf("field_end DATA_WORDS %0d PREAMBLE_WORDS %0d offset %0d", cfg_data_words, cfg_preamble, offset);
 
-    // a short field is checked whole, a longer one at its last measured bits
+    // a short field is checked whole, a longer one at its last measured bits and in two cases over whole banks
     build_expected_field(cfg_preamble, cfg_data_words, cfg_seed);
     first_bit = short_field ? 0 : 4 * cfg_data_words - 10;
     list_field_words(data_cell, first_bit, 4 * cfg_data_words - 3);
@@ -2311,7 +2347,7 @@ module gumi_wpc_tb;
         play_queue.push_back({1'b1, channel_word(last_word + 2)});
       end
       finish_command(CAUSE_NONE, 50);
-      read_field_results();
+      read_field_results(whole);
       shift_sum = 0;
       peak_sum = 0;
       foreach (field_words[entry]) begin
@@ -2324,6 +2360,7 @@ module gumi_wpc_tb;
       if (run == 0) begin
         field_reference = field_figures;
         field_reference_counts = field_counts;
+        field_reference_banks = field_banks;
         check(shift_sum >= transitions && peak_sum >= transitions,
               $sformatf("%s: with more words after the field the banks hold %0d shift and %0d peak counts for the %0d transitions of the last measured bits",
                         name, shift_sum, peak_sum, transitions));
@@ -2348,23 +2385,53 @@ module gumi_wpc_tb;
       check(field_figures[index] === field_reference[index],
             $sformatf("%s: %s 0x%08h, 0x%08h %s", name, figure_name(index), field_figures[index], field_reference[index], rule));
     end
-    foreach (field_words[entry]) begin
-      check(field_counts[entry] === field_reference_counts[entry],
-            $sformatf("%s: lane %0d %s word 0x%03h holds %0d, %0d %s", name,
-                      field_words[entry] >> 10, (field_words[entry] >> 9 & 1) != 0 ? "peak" : "shift", field_words[entry] & 'h1FF,
-                      field_counts[entry], field_reference_counts[entry], rule));
+    if (!whole) begin
+      foreach (field_words[entry]) begin
+        check(field_counts[entry] === field_reference_counts[entry],
+              $sformatf("%s: lane %0d %s word 0x%03h holds %0d, %0d %s", name,
+                        field_words[entry] >> 10, (field_words[entry] >> 9 & 1) != 0 ? "peak" : "shift", field_words[entry] & 'h1FF,
+                        field_counts[entry], field_reference_counts[entry], rule));
+      end
+      return;
+    end
+
+    // every word of all eight banks, the listed words among them
+    differences = 0;
+    for (int slot = 0; slot < 4 * LANE_WORDS; slot++) begin
+      word = slot % LANE_WORDS;
+      if (word < 512) begin
+        bank = "shift";
+        context_index = word >> 4;
+        bin = word & 15;
+      end else begin
+        bank = "peak";
+        context_index = (word - 512) >> 3;
+        bin = (word - 512) & 7;
+      end
+      check(field_banks[slot] === field_reference_banks[slot],
+            $sformatf("%s: lane %0d %s word 0x%03h (context %0d bin %0d) holds %0d, %0d %s", name, slot / LANE_WORDS, bank,
+                      slot_address(slot) & 'h1FF, context_index, bin, field_banks[slot], field_reference_banks[slot], rule));
+      if (field_banks[slot] !== field_reference_banks[slot]) begin
+        differences++;
+      end
+    end
+    check(differences == 0, $sformatf("%s: %0d of %0d bank words differ from the reference run", name, differences, 4 * LANE_WORDS));
+    if (differences == 0) begin
+      $display("%s: all %0d bank words as in the reference run", name, 4 * LANE_WORDS);
     end
   endtask
 
+  // a whole-bank comparison costs about 4.5 ms of simulated time, so only two cases (last column 1)
+  // have one: data bit 0 in lane 3 behind a short preamble, and the longest field
   task automatic test_field_end();
-    int cases [15][4] = '{'{8, 4, 0, 'h1C3A}, '{8, 9, 2, 'h6D1F}, '{8, 9, 1, 'h2C39}, '{8, 6, 3, 'h3A5C}, '{8, 13, 1, 'h61E2},
-                          '{10, 16, 1, 'h2B77}, '{13, 6, 3, 'h0F0F}, '{19, 5, 0, 'h4A5B}, '{26, 12, 2, 'h7123}, '{33, 4, 3, 'h3C3C},
-                          '{40, 7, 1, 'h5E21}, '{40, 16, 0, 'h1111}, '{2, 4, 1, 'h2468}, '{3, 8, 3, 'h1357}, '{2, 11, 2, 'h0BAD}};
+    int cases [15][5] = '{'{8, 4, 0, 'h1C3A, 0}, '{8, 9, 2, 'h6D1F, 0}, '{8, 9, 1, 'h2C39, 0}, '{8, 6, 3, 'h3A5C, 1}, '{8, 13, 1, 'h61E2, 0},
+                          '{10, 16, 1, 'h2B77, 0}, '{13, 6, 3, 'h0F0F, 0}, '{19, 5, 0, 'h4A5B, 0}, '{26, 12, 2, 'h7123, 0}, '{33, 4, 3, 'h3C3C, 0},
+                          '{40, 7, 1, 'h5E21, 0}, '{40, 16, 0, 'h1111, 1}, '{2, 4, 1, 'h2468, 0}, '{3, 8, 3, 'h1357, 0}, '{2, 11, 2, 'h0BAD, 0}};
     start_up();
     default_channel();
     set_measure_codes();
     foreach (cases[index]) begin
-      field_end_case(cases[index][0], cases[index][1], cases[index][2], cases[index][3]);
+      field_end_case(cases[index][0], cases[index][1], cases[index][2], cases[index][3], cases[index][4] != 0);
     end
   endtask
 
