@@ -23,9 +23,8 @@ FLOW_LIB := flow/config.tcl flow/lib.tcl
 FLOW_SDC := constraints/flow.sdc constraints/environment.sdc constraints/fast_ports.sdc constraints/interface.sdc
 MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 
-# stage name, its output, its inputs, its command: the stamp holds the hash of the inputs and the command
 # parasitics of a routed stage at each corner, each in a session of its own
-extract = { rm -f $(BUILD)/$(1)_*.spef && STAGE=$(1) CORNER=ss_100C_1v60 $(OPENROAD) flow/extract.tcl \
+extract = { rm -f $(foreach corner,$(CORNERS),$(BUILD)/$(1)_$(corner).spef) && STAGE=$(1) CORNER=ss_100C_1v60 $(OPENROAD) flow/extract.tcl \
 	&& STAGE=$(1) CORNER=tt_025C_1v80 $(OPENROAD) flow/extract.tcl \
 	&& STAGE=$(1) CORNER=ff_n40C_1v95 $(OPENROAD) flow/extract.tcl; }
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -34,9 +33,13 @@ mode_timing = { STAGE=$(1) MODE=$(2) CORNER=ss_100C_1v60 $(OPENROAD) flow/eco_ti
 	&& STAGE=$(1) MODE=$(2) CORNER=tt_025C_1v80 $(OPENROAD) flow/eco_timing.tcl \
 	&& STAGE=$(1) MODE=$(2) CORNER=ff_n40C_1v95 $(OPENROAD) flow/eco_timing.tcl; }
 
+# stage name, its output, its inputs, its command: the stamp holds the hash of the inputs and the command
+# (a SPEF is hashed without its *DATE line, so that extracting an unchanged database again changes nothing after it)
 define stage
 	@mkdir -p $(BUILD)/stamps $(BUILD)/logs
-	@hash=$$( (md5sum $(3); echo '$(4)') | md5sum | cut -d' ' -f1 ); \
+	@hash=$$( (for file in $(3); do \
+		case $$file in *.spef) echo "$$(sed '1,10{/^\*DATE /d}' $$file | md5sum | cut -d' ' -f1)  $$file";; *) md5sum $$file;; esac; \
+		done; echo '$(4)') | md5sum | cut -d' ' -f1 ); \
 	if [ -e $(2) ] && [ "$$hash" = "$$(cat $(BUILD)/stamps/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged"; \
 	else \
