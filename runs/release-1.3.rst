@@ -146,10 +146,26 @@ capture     reg     1.52 / 0.04   0.85 / 0.03   0.57 / 0.02
 
 rd is ``clk_rd_occ`` (4,557 sinks), wr ``clk_wr_occ`` (107) and reg the clk_reg and scan_clk domain (87). Every line passes, and the bank capture check passes at every corner. The tree stage's clock-net extraction read 3.13 / 0.32 ns for ``clk_rd_occ`` at ss, the electrical passes' database 3.43 / 0.40 ns, and the clock leaf pass took the skew to 0.46 ns; insertion is 0.07 ns inside the limit, against 0.15 ns in release 1.2. The tree stage and make signoff's extraction differ by 0.30 ns in insertion and 0.14 ns in skew, from the coupling that the tree stage cannot see (``clock-spacing.rst``).
 
-Clock net lengths
------------------
+Later runs on the release build
+-------------------------------
 
-``make clock-net-lengths`` (``scripts/clock_net_lengths.tcl``) was run on the signed-off database after the release, on the same build folder. It lists the clock nets above the leaves whose routed length exceeds 1.2 times their pin span, each against a single-trunk rectilinear tree over its pins, which is never shorter than the net's minimum Steiner tree, so a ratio over 1.2 to the trunk tree is a detour of more than 1.2 over the Steiner tree too::
+These ran after the release on its build folder, or on a copy of it, and change no layout.
+
+Repeat make. Commit 235e9f6 hashes a SPEF without its ``*DATE`` line and has each extraction remove only its own stage's files; before it, extracting ``eco_fix`` also removed ``eco_fix_1``'s parasitics, so every repeat make ran two stages again and the new date changed the inputs of every stage after them. On a copy of the build folder the first ``make gds`` after the change ran the 15 stages that read a SPEF (72 minutes at eight threads) and wrote the same ECO round, electrical pass and clock leaf pass databases, netlist, DEF, GDS and parasitics byte for byte (md5, the SPEF date aside). A second ``make gds`` found every stage unchanged in 12 s.
+
+Bench with whole banks. ``field_end`` now compares all eight banks with its reference run in two of its cases (commit 44a7323). ``signoff run signoff/gumi_wpc.toml --only bench,gatesim,mutants,coverage -j 4`` with that bench on the release database passed all four checks in 13 minutes, with the same six survivors that the proofs cover::
+
+    PASS  bench        18 of 18 items passed, 168 s
+    PASS  coverage     3 of 3 items passed, 178 s
+    PASS  gatesim      24 of 24 items passed, 568 s
+    PASS  mutants      2 of 2 items passed, 775 s
+
+The seed mutant's proof gained the task ``seed_handover`` (commit cc681d0), which ``make check-mutant-proofs`` runs.
+
+Clock net lengths
+~~~~~~~~~~~~~~~~~
+
+``make clock-net-lengths`` (``scripts/clock_net_lengths.tcl``) was run on the signed-off database. It lists the clock nets above the leaves whose routed length exceeds 1.2 times their pin span, each against a single-trunk rectilinear tree over its pins, which is never shorter than the net's minimum Steiner tree, so a ratio over 1.2 to the trunk tree is a detour of more than 1.2 over the Steiner tree too::
 
     net                          pins  routed_um  span_um  trunk_um  span_x  trunk_x
     ctree_rd_L1_35_clock            7     1028.2    697.9     775.7    1.47     1.33
@@ -167,7 +183,7 @@ What failed or was not checked
 - The layout stages ran at commit f196f57 and the sign-off at commits 289c3f4 and 32cd5bb, on one build folder; the commits between change no input of those stages but ``design.json``, whose synthesis gave the same netlist.
 - The clock leaf pass's version beside the leaf buffer was not put through the clock report; its clock figures are not known.
 - ``clk_rd_occ`` insertion at ss is 3.43 ns against 3.5 ns, closer than in release 1.2 (3.35 ns); the tree-stage estimate is still 0.30 ns short of the extraction, and no balance allows for it.
-- The bench runs of the mends ran at SUBPHASES = 7 only; ``field_end`` compares the bank words reachable by the last eight measured bits, not whole banks.
-- The proof of the new surviving mutant covers functional mode only, and its step across the clk_rd and clk_wr domains is argued, not checked (``tests/mutant_proofs``).
+- The bench runs of the mends ran at SUBPHASES = 7 only; ``field_end`` compared the bank words reachable by the last eight measured bits, not whole banks, until two of its cases took whole banks (Later runs).
+- The proof of the new surviving mutant covers functional mode only, and its step across the clk_rd and clk_wr domains was argued, not checked (``tests/mutant_proofs``), until the task ``seed_handover`` checked both (Later runs).
 - The placement that puts bit 6 of nine code entries 350 to 400 um from the rest of its entry was not changed; the clock leaf pass answers its effect on the clock pins.
 - The SRAMs stay typical-only views and black boxes for DRC and LVS; DRC density was not run.
