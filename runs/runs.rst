@@ -62,6 +62,7 @@ release 1.3          f196f57  routed          -0.155     -0.330      -0.013     
 release 1.3          f196f57  ECO round 1     +0.247     0           +0.086     0         0       n/r
 release 1.3          289c3f4  electrical      +0.250     0           +0.086     0         0       n/r
 release 1.3          32cd5bb  routed, GDS     +0.251     0           +0.089     0         0       398,757
+release 1.3 repeat   235e9f6  routed, GDS     +0.251     0           +0.089     0         0       398,757
 ===================  =======  ==============  =========  ==========  =========  ========  ======  ==============
 
 Cell areas after synthesis are the standard cells alone; from placement on they are the design area less the 1,901,004 um2 of the macros, so taps, scan flops and clock and repair buffers are included and fill is not. The overflow of the 0.6 placement comes from a trial global route of its clock tree database (five rerouting iterations). Clock tree and global-route rows are the flow's timing with its own constraints (``constraints/flow.sdc``, scan_en and test_mode free), estimated from placement and global routes. The routed rows are the sign-off command's func timing with its own extraction (TNS is its total of the missing endpoints), hold the worst of every corner, DRC its deck's count, and area its cell area without taps and fill. n/a: not measured at that stage; n/r: measured but not recorded.
@@ -87,6 +88,8 @@ The clock-spacing rows are the spacing rule for the clock nets above the leaves 
 The release 1.2 rows are one ``make signoff`` from a clean checkout of commit 13c3a50 (``release-1.2.rst``); its routed database equals that of the clock-spacing row 3. The routed and ECO round rows are ``flow/eco_timing.tcl`` on each database's extraction; the last row is the sign-off command's timing of the database after the two electrical passes (SIGNOFF PASS), hold the worst of every mode and corner. ``clk_rd_occ`` reads 3.07 and 0.27 ns at ss at the tree stage, 3.35 and 0.39 ns routed, and 3.35 and 0.38 ns on the signed-off database, every domain, mode and corner passing.
 
 The release 1.3 rows are the layout of a clean checkout of commit f196f57 and the sign-off of commits 289c3f4 and 32cd5bb on the same build folder (``release-1.3.rst``). The tree and global-route rows are the flow's timing on its own constraints; the routed, ECO round and electrical rows are ``flow/eco_timing.tcl`` on each database's extraction, hold the worst of the three corners. The sign-off command failed the electrical row's database on clock pin slew at tt (172 ps on 17 pins); the last row is the command's timing of the database after the clock leaf pass (SIGNOFF PASS), hold the worst of every mode and corner. ``clk_rd_occ`` reads 3.13 and 0.32 ns at ss at the tree stage, 3.43 and 0.40 ns on the electrical row's extraction, and 3.43 and 0.46 ns on the signed-off database, every domain, mode and corner passing.
+
+The release 1.3 repeat row is ``make gds`` of commit 235e9f6 on a copy of the release 1.3 build folder, after the change to the stage stamps: it ran the 15 stages that read a SPEF again and wrote every database, netlist, DEF, GDS and SPEF byte for byte as the release did (``release-1.3.rst``, Later runs on the release build).
 
 The pulse-checks row is a gate-level simulation of the two clock controllers, with SDF at ss and ff, on the rebuild's routed database before ECO. It measures no timing, overflow, DRC or area.
 
