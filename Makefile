@@ -414,7 +414,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: cases model-test check-occ check-sram-model check-locator check-reset-x check-mutant-proofs check-scan-shift check-clocks
 .PHONY: check-eco-rounds
-.PHONY: check-clocks-bad check-clock-sense-bad clock-net-lengths
+.PHONY: check-clocks-bad check-clock-sense-bad clock-net-lengths check-density check-density-bad
 .PHONY: bench mutants early tests ci ci-scan-shift signoff signoff-run own-checks check-macro-inputs check-macro-inputs-bad
 .PHONY: check-pulses-gate check-pulses-gate-bad
 
@@ -475,6 +475,21 @@ clock-net-lengths:
 	@mkdir -p $(BUILD)/reports
 	CLOCK_DB=$(CLOCK_DB) OUTPUT=$(BUILD)/reports/clock_net_lengths.txt $(OPENROAD) scripts/clock_net_lengths.tcl
 
+# the kit's clear-area density deck on the GDS, and on a copy with met2 over the whole die
+DENSITY_GDS ?= $(BUILD)/eco.gds
+check-density:
+	bash scripts/check_density.sh $(DENSITY_GDS) $(BUILD)/density
+
+check-density-bad:
+	@rm -rf $(BUILD)/tests/density && mkdir -p $(BUILD)/tests/density
+	$$PYTHON_EXE tests/flow/fill_metal.py $(DENSITY_GDS) $(BUILD)/tests/density/filled.gds
+	@if bash scripts/check_density.sh $(BUILD)/tests/density/filled.gds $(BUILD)/tests/density > $(BUILD)/tests/density.txt 2>&1; \
+		then cat $(BUILD)/tests/density.txt; echo "check-density-bad: met2 over the whole die passed"; exit 1; fi
+	@grep -q '^FAIL density: m2 clear area 0.000' $(BUILD)/tests/density.txt \
+		&& grep -q '^FAIL density: the deck reports [0-9]* shapes' $(BUILD)/tests/density.txt \
+		|| { cat $(BUILD)/tests/density.txt; echo "check-density-bad: the filled met2 not reported"; exit 1; }
+	@echo "check-density-bad: met2 over the whole die fails as expected"
+
 # the tree stage's clock sense check, on a tree with one inverter too many
 check-clock-sense-bad:
 	CLOCK_DB=$(BUILD)/cts.odb $(OPENROAD) scripts/clock_sense_bad.tcl
@@ -532,6 +547,6 @@ own-checks:
 	for target in tests "check-scan-shift SCAN_DB=$(BUILD)/eco.odb" "check-clocks CLOCK_DB=$(BUILD)/eco.odb" \
 		"check-clocks-bad CLOCK_DB=$(BUILD)/eco.odb" check-clock-sense-bad "check-floorplan CHECK_DB=$(BUILD)/eco.odb" \
 		check-macro-inputs check-macro-inputs-bad check-pulses-gate check-pulses-gate-bad handoff check-handoff-timing \
-		check-handoff-timing-bad check-handoff-model check-handoff-model-bad check-handoff-bad; do \
+		check-handoff-timing-bad check-handoff-model check-handoff-model-bad check-handoff-bad check-density check-density-bad; do \
 		$(MAKE) --no-print-directory $$target || { status=1; echo "own-checks: $$target failed"; }; \
 	done; exit $$status

@@ -162,6 +162,8 @@ Bench with whole banks. ``field_end`` now compares all eight banks with its refe
 
 The seed mutant's proof gained the task ``seed_handover`` (commit cc681d0), which ``make check-mutant-proofs`` runs.
 
+Density. ``make check-density`` runs the kit's clear-area density deck on the release GDS, with the SRAM layouts merged in, and passes in 97 s. The area outside each metal's shapes, as a fraction of the die: li1 0.857, met1 0.782, met2 0.886, met3 0.941, met4 0.912 and met5 0.884, against at least 0.40 (0.24 on met5). With met2 drawn over the whole die (``make check-density-bad``) it fails on met2 at 0.000. Density by window and minimum density were not checked.
+
 Clock net lengths
 ~~~~~~~~~~~~~~~~~
 
@@ -186,4 +188,4 @@ What failed or was not checked
 - The bench runs of the mends ran at SUBPHASES = 7 only; ``field_end`` compared the bank words reachable by the last eight measured bits, not whole banks, until two of its cases took whole banks (Later runs).
 - The proof of the new surviving mutant covers functional mode only, and its step across the clk_rd and clk_wr domains was argued, not checked (``tests/mutant_proofs``), until the task ``seed_handover`` checked both (Later runs).
 - The placement that puts bit 6 of nine code entries 350 to 400 um from the rest of its entry was not changed; the clock leaf pass answers its effect on the clock pins.
-- The SRAMs stay typical-only views and black boxes for DRC and LVS; DRC density was not run.
+- The SRAMs stay typical-only views and black boxes for DRC and LVS; DRC density was not run until ``make check-density`` (Later runs).
