@@ -176,7 +176,7 @@ Clock net lengths
     u_code_table.g_entry[3].entry_clk  3   178.8     99.4      99.4    1.80     1.80
     nets over 1.2 times their span: 20, of them over 1.2 times a single-trunk tree: 12
 
-Thirteen of the 20 nets have a span over 50 um (nine tree nets, ``clk_rd_occ`` and three code table entry clocks of 3 pins), the same count of thirteen as on the clock spacing run. Five of them are longer than 1.2 times their trunk tree: the mids ``ctree_rd_L1_35`` and ``ctree_rd_L1_71`` (1.33 and 1.50) and the entry clocks of entries 3, 7 and 12 (1.80, 1.53 and 1.21). The other seven over their trunk tree are nets of 4 to 22 um (``clk_reg`` and delay cells), where pin access sets the length. The two mids stand in the middle channel under an upper 256x32 macro and drive leaves in the north channel above it, so their routes climb round the macro, which blocks met1 to met4: ``ctree_rd_L1_71`` drives from (1644, 1189) um leaves at y = 1640 to 1646 um over ``u_bank_3.u_peak_sram`` (x 1492 to 1972 um), and ``ctree_rd_L1_35`` from (1152, 1183) um leaves at y = 1618 to 1665 um over ``u_bank_1.u_peak_sram``; both route about 1,000 um, mostly on met3 and met4 or met2. The entry clocks join a clock gate, its leaf buffer and the leaf pass's copy within 100 um and route at most 179 um. This was read from the wires of the signed-off database (instance places and wire length by layer), not measured against a route that avoids the macro.
+Thirteen of the 20 nets have a span over 50 um (nine tree nets, ``clk_rd_occ`` and three code table entry clocks of 3 pins), the same count of thirteen as on the clock spacing run. Five of them are longer than 1.2 times their trunk tree: the mids ``ctree_rd_L1_35`` and ``ctree_rd_L1_71`` (1.33 and 1.50) and the entry clocks of entries 3, 7 and 12 (1.80, 1.53 and 1.21). The other seven over their trunk tree are nets of 4 to 22 um (``clk_reg`` and delay cells), where pin access sets the length. The two mids stand in the middle channel under an upper 256x32 macro and drive leaves in the north channel above it, so their routes climb round the macro, which blocks met1 to met4: ``ctree_rd_L1_71`` drives from (1644, 1189) um leaves at y = 1640 to 1646 um over ``u_bank_3.u_peak_sram`` (x 1492 to 1972 um), and ``ctree_rd_L1_35`` from (1152, 1183) um leaves at y = 1618 to 1665 um over ``u_bank_1.u_peak_sram``; both route about 1,000 um, on met3 and met4 (L1_71, 545 and 442 um) or met3 and met2 (L1_35, 502 and 462 um). The entry clocks join a clock gate, its leaf buffer and the leaf pass's copy within 100 um and route at most 179 um. This was read from the wires of the signed-off database (instance places and wire length by layer), not measured against a route that avoids the macro.
 
 What failed or was not checked
 ------------------------------
