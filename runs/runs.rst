@@ -63,6 +63,7 @@ release 1.3          f196f57  ECO round 1     +0.247     0           +0.086     
 release 1.3          289c3f4  electrical      +0.250     0           +0.086     0         0       n/r
 release 1.3          32cd5bb  routed, GDS     +0.251     0           +0.089     0         0       398,757
 release 1.3 repeat   235e9f6  routed, GDS     +0.251     0           +0.089     0         0       398,757
+release 1.4          7d55b9f  routed, GDS     +0.251     0           +0.089     0         0       398,757
 ===================  =======  ==============  =========  ==========  =========  ========  ======  ==============
 
 Cell areas after synthesis are the standard cells alone; from placement on they are the design area less the 1,901,004 um2 of the macros, so taps, scan flops and clock and repair buffers are included and fill is not. The overflow of the 0.6 placement comes from a trial global route of its clock tree database (five rerouting iterations). Clock tree and global-route rows are the flow's timing with its own constraints (``constraints/flow.sdc``, scan_en and test_mode free), estimated from placement and global routes. The routed rows are the sign-off command's func timing with its own extraction (TNS is its total of the missing endpoints), hold the worst of every corner, DRC its deck's count, and area its cell area without taps and fill. n/a: not measured at that stage; n/r: measured but not recorded.
@@ -91,8 +92,10 @@ The release 1.3 rows are the layout of a clean checkout of commit f196f57 and th
 
 The release 1.3 repeat row is ``make gds`` of commit 235e9f6 on a copy of the release 1.3 build folder, after the change to the stage stamps: it ran the 15 stages that read a SPEF again and wrote every database, netlist, DEF, GDS and SPEF byte for byte as the release did (``release-1.3.rst``, Later runs on the release build).
 
+The release 1.4 row is one ``make signoff`` from a clean checkout of commit 7d55b9f (``release-1.4.rst``), timed by the sign-off command (SIGNOFF PASS). Every database it wrote equals release 1.3's.
+
 The pulse-checks row is a gate-level simulation of the two clock controllers, with SDF at ss and ff, on the rebuild's routed database before ECO. It measures no timing, overflow, DRC or area.
 
 The handoff-timing row is the sign-off command's timing of the rebuild's routed database before its ECO round, the database of the closure routed row, on which the timing views were built and compared with the command and with flat timing.
 
-Records: ``synth-subphases.rst``, ``placement.rst``, ``first-pass.rst``, ``clock-trees.rst``, ``eco-rounds.rst``, ``closure.rst``, ``pulse-checks.rst``, ``handoff-timing.rst``, ``release-1.0.rst``, ``electrical-repeaters.rst``, ``clock-insertion.rst``, ``release-1.1.rst``, ``clock-routing.rst``, ``release-1.2.rst``, ``density-relief.rst``, ``clock-spacing.rst``, ``release-1.3.rst``.
+Records: ``synth-subphases.rst``, ``placement.rst``, ``first-pass.rst``, ``clock-trees.rst``, ``eco-rounds.rst``, ``closure.rst``, ``pulse-checks.rst``, ``handoff-timing.rst``, ``release-1.0.rst``, ``electrical-repeaters.rst``, ``clock-insertion.rst``, ``release-1.1.rst``, ``clock-routing.rst``, ``release-1.2.rst``, ``density-relief.rst``, ``clock-spacing.rst``, ``release-1.3.rst``, ``release-1.4.rst``.
