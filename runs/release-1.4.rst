@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 is the layout and sign-off of commit 7d55b9f from a clean checkout in an empty build folder. Since release 1.3 no RTL file, constraint or flow script under flow/ has changed. The bench compares whole banks in two ``field_end`` cases, the seed mutant's proof gained the task ``seed_handover``, a SPEF enters a stage's stamp without its date, and ``make check-density`` and ``make clock-net-lengths`` are new. Every layout stage wrote the same database as in release 1.3, so the layout and its figures are those of release 1.3, now signed off on the commit that holds the current tests.
+Release 1.4 is the layout and sign-off of commit 7d55b9f from a clean checkout in an empty build folder. Since release 1.3 no RTL file, constraint or flow script under flow/ has changed. The bench compares whole banks in two ``field_end`` cases, the seed mutant's proof gained the task ``seed_handover``, a SPEF enters a stage's stamp without its date, and ``make check-density`` and ``make clock-net-lengths`` are new. Every layout stage wrote the same database as in release 1.3, so the layout and its figures are those of release 1.3, now signed off on the commit that holds the current tests. Commits after 7d55b9f change documents and run records only.
 
 .. image:: images/release-1.3.png
    :width: 600
